@@ -1,0 +1,450 @@
+Interface
+=========
+
+This note gives what is seen at the ports and registers of ``ivs_engine`` and
+``lattice_slice``. Every number that a testbench needs is given here or in the
+arithmetic section of the specification (:doc:`specification`), and nowhere
+else.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - Core clock, 937 ps (1.067 GHz). Every port except APB and scan is
+       sampled or driven on its rising edge.
+   * - ``apb_clk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - in
+     - Core reset, active low, asynchronous to ``core_clk``.
+   * - ``apb_rst_n``
+     - in
+     - APB reset, active low, asynchronous to ``apb_clk``.
+
+Each reset passes through a two-flop synchronizer in its own domain, so the
+logic enters reset at the second rising edge after the pin falls and leaves it
+at the second rising edge after the pin rises. Assertion is synchronized too:
+the handshake outputs (``quote_ready``, ``result_valid``, ``apb_pready``) then
+change only at a clock edge, and a running neighbor never samples them in a
+setup window. They are driven low from the edge at which the synchronized
+reset asserts, so no transfer is accepted while the logic behind a port is in
+reset. A transfer that completes at an earlier edge is taken in and then lost
+with the rest of the domain's state.
+
+With ``scan_mode`` high the synchronizers are bypassed and the pins act as the
+synchronous resets.
+
+Quote ingress
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``quote_valid``
+     - in
+     - A quote is offered.
+   * - ``quote_ready``
+     - out
+     - The engine takes the quote at an edge where both are high.
+   * - ``quote_data[255:0]``
+     - in
+     - The quote, held stable while ``quote_valid`` is high.
+
+``quote_ready`` is low while the core is in reset, until the configuration
+has arrived after the core reset ends, while the constants of the previous
+quote are being formed, and while all 256 contexts are in use. A quote can
+be accepted at most once every 200 cycles, which is far above the rate that
+eight slots retire. ``quote_valid`` may be withdrawn at any time before it is
+taken.
+
+.. list-table:: Quote word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:0
+     - spot S
+     - unsigned Q16.16, currency
+   * - 63:32
+     - strike K
+     - unsigned Q16.16, currency
+   * - 95:64
+     - expiry T
+     - unsigned Q8.24, years
+   * - 127:96
+     - rate r
+     - signed Q8.24, continuously compounded, per year
+   * - 159:128
+     - market price M
+     - unsigned Q16.16, currency
+   * - 168:160
+     - steps N
+     - unsigned, 1 to 511
+   * - 169
+     - put
+     - 1 for a put, 0 for a call
+   * - 191:170
+     - reserved
+     - ignored
+   * - 223:192
+     - tag
+     - returned unchanged in the result
+   * - 255:224
+     - reserved
+     - ignored
+
+Result egress
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``result_valid``
+     - out
+     - A result is offered. It stays high, with ``result_data`` stable,
+       until it is taken.
+   * - ``result_ready``
+     - in
+     - The result is taken at an edge where both are high.
+   * - ``result_data[127:0]``
+     - out
+     - The result.
+
+Results leave in the order in which quotes finish, which is not the order in
+which they entered. The tag identifies the quote.
+
+.. list-table:: Result word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 31:0
+     - tag
+     - as in the quote
+   * - 63:32
+     - volatility
+     - unsigned Q4.28; 0 for status RANGE
+   * - 95:64
+     - lattice price
+     - unsigned Q16.16, currency; 0 for status RANGE
+   * - 99:96
+     - iterations
+     - lattice pricings of this quote, 0 to 12
+   * - 101:100
+     - status code
+     - 0 CONVERGED, 1 MAXITER, 2 OUTSIDE, 3 RANGE
+   * - 102
+     - floored
+     - the lower bracket end was raised to the volatility floor
+   * - 127:103
+     - reserved
+     - zero
+
+The status codes mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - CONVERGED
+     - the last lattice price lies within the tolerance of the market price
+   * - 1
+     - MAXITER
+     - twelve pricings ran without convergence; the last trial is reported
+   * - 2
+     - OUTSIDE
+     - the market price lies outside the prices of the two bracket ends; the
+       nearer bracket end is reported
+   * - 3
+     - RANGE
+     - a quote field lies outside its bound; nothing was priced
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB controls (AMBA APB, without ``pprot`` and ``pstrb``)
+   * - ``apb_paddr[11:0]``
+     - in
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - read data, valid while ``apb_pready`` is high in the access phase
+   * - ``apb_pready``
+     - out
+     - high in every access phase, low while the APB domain is in reset
+   * - ``apb_pslverr``
+     - out
+     - high in the access phase of an access to an unmapped address or a
+       write to a read-only register
+
+An access has no wait state unless the APB domain is in reset, in which case
+it is held until the reset ends and then completes against the reset values.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ID
+     - RO
+     - 0x49565301
+     - block identifier and revision
+   * - 0x004
+     - SIGMA_LO
+     - RW
+     - 0x0028F5C3
+     - lower bracket end, Q4.28 (0.01)
+   * - 0x008
+     - SIGMA_HI
+     - RW
+     - 0x20000000
+     - upper bracket end, Q4.28 (2.0)
+   * - 0x00C
+     - TOLERANCE
+     - RW
+     - 0x000000A8
+     - price tolerance, Q8.24 of the strike (about 1.0e-5)
+   * - 0x010
+     - STATUS
+     - RO
+     - 0x00000000
+     - bit 0: a configuration transfer is pending; bit 1: the core is out of
+       reset and holds the current configuration
+   * - 0x014
+     - QUOTES_IN
+     - RO
+     - 0
+     - quotes taken since the core reset
+   * - 0x018
+     - RESULTS_OUT
+     - RO
+     - 0
+     - results sent since the core reset
+   * - 0x01C
+     - PRICINGS
+     - RO
+     - 0
+     - lattice pricings finished by all slices since the core reset
+   * - 0x020
+     - CYCLES
+     - RO
+     - 0
+     - ``core_clk`` cycles since the core reset
+   * - 0x024
+     - FEEDBACK_MAX
+     - RO
+     - 0
+     - largest feedback latency seen since the core reset, in cycles
+
+The counters wrap at 2^32. The five counters cross to the APB domain together
+as one snapshot, so that CYCLES and PRICINGS read in one snapshot belong to
+the same cycle. A snapshot is at most 40 APB cycles old. The counter
+registers read 0 while the core is in reset, and keep their last snapshot
+while the core's reset passes, until the first snapshot after it arrives.
+
+Feedback latency is counted from the cycle in which a slice drives
+``root_valid`` to the cycle in which that slot's next ``trial_valid`` reaches
+the slice's port.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+SIGMA_LO, SIGMA_HI and TOLERANCE live in the APB domain. The core holds a
+copy, which a request and acknowledge handshake brings up to date after each
+write. The core's copy always ends equal to the APB registers.
+
+- A write is sent as soon as any transfer in progress ends. Writes that land
+  during a transfer are sent together by the next one.
+- The bracket is captured into a quote's context when the quote is taken, so
+  a bracket change applies to quotes taken after the core's copy changes. A
+  tolerance change applies from the next convergence test.
+- After a core reset ends, the core asks for the whole configuration and
+  keeps ``quote_ready`` low until it has arrived.
+- After an APB reset ends, the registers hold their reset values, and these
+  are sent to the core. Quotes in flight keep their bracket and use the new
+  tolerance from their next test.
+
+What a reset of one domain alone does
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Core domain
+     - APB domain
+   * - ``core_rst_n`` alone
+     - every quote in flight and every queued result is lost; counters clear;
+       ``quote_ready`` and ``result_valid`` low from the edge at which the
+       synchronized reset asserts; after release the configuration is fetched,
+       then ``quote_ready`` rises
+     - registers keep their values; counter registers keep the last snapshot,
+       then follow the cleared counters; STATUS bit 1 low until the
+       configuration has arrived
+   * - ``apb_rst_n`` alone
+     - quotes and results carry on; the reset values of SIGMA_LO, SIGMA_HI
+       and TOLERANCE arrive after release and apply as above
+     - registers take their reset values; ``apb_pready`` low from the edge at
+       which the synchronized reset asserts
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - context memories (one port)
+     - a returning root and a quote being written in the same cycle
+     - the root goes first; the quote waits with ``quote_ready`` low, and
+       its write follows in the next free port cycle
+   * - feedback pipeline
+     - roots of several slots in the same cycle
+     - one root enters every two cycles, the lowest slot number first among
+       those waiting; no root is dropped
+   * - free slots
+     - several free slots and one waiting quote
+     - slots are given in the order 0, 2, 4, 6, 1, 3, 5, 7, so that the
+       first quotes spread over the four slices
+   * - result queue
+     - two quotes finishing close together, and ``result_ready`` low
+     - each finished result waits in its slot, which stays taken until the
+       result has moved into the queue; results enter the queue in the order
+       in which they finished, the lower slot first in a tie
+   * - quote that is out of range
+     - a RANGE result and a finished quote
+     - the finished quote goes first; the RANGE result waits in the ingress
+       with ``quote_ready`` low
+   * - APB register
+     - an APB write and a core-side use of the same field
+     - the core sees the old value until the transfer completes, then the
+       new one; no partial bundle is ever used
+   * - APB access during an APB reset
+     - an access and the reset
+     - the access waits with ``apb_pready`` low, and completes after the
+       reset with the reset values
+
+Lattice slice
+-------------
+
+The slice's ports are registered on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - synchronous reset, active low, from the top's synchronized reset
+   * - ``trial_valid``
+     - in
+     - a trial for slot ``trial_slot`` is present for one cycle
+   * - ``trial_slot``
+     - in
+     - quote slot 0 or 1 of the slice
+   * - ``trial_data[191:0]``
+     - in
+     - the trial word below
+   * - ``root_valid``
+     - out
+     - high for one cycle when a pricing's root value is ready
+   * - ``root_slot``
+     - out
+     - the slot whose pricing finished
+   * - ``root_value[31:0]``
+     - out
+     - V(0,0), unsigned Q8.24 of the strike
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - scan; ``scan_out`` is tied low until insertion
+
+A trial is sent only to a slot that is idle, which is the case from the
+cycle after its ``root_valid`` (or after reset) until its next trial. A trial
+for a busy slot is a protocol error and has no defined outcome.
+
+.. list-table:: Trial word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 23:0
+     - pu
+     - unsigned Q1.23, discounted up probability
+   * - 47:24
+     - pd
+     - unsigned Q1.23, discounted down probability
+   * - 79:48
+     - u
+     - unsigned Q3.29
+   * - 111:80
+     - d
+     - unsigned Q3.29
+   * - 143:112
+     - seed mantissa
+     - unsigned Q1.31, in [1, 2)
+   * - 155:144
+     - seed exponent
+     - signed, 12 bits
+   * - 164:156
+     - steps N
+     - 1 to 511
+   * - 165
+     - put
+     - 1 for a put
+   * - 191:166
+     - reserved
+     - zero
+
+The seed is the terminal-level start spot S0 d^N / K. Its value is
+mantissa * 2^(exponent - 31).
+
+Pricing time
+~~~~~~~~~~~~
+
+With the other slot idle, a pricing of N steps takes a fixed number of cycles
+from ``trial_valid`` to ``root_valid``, which the reference model gives. With
+both slots busy each pricing takes longer, as the slots share the lanes by the
+rules in the specification; the model's schedule gives the exact cycle of
+every ``root_valid`` for any sequence of trials.

@@ -1,0 +1,433 @@
+Specification
+=============
+
+patang-ivs is an American-option implied-volatility engine. A quote (spot,
+strike, expiry, rate, market price, steps, call or put, tag) enters on a
+256-bit stream. The engine prices the option by backward induction on a
+recombining binomial lattice at a trial volatility, compares the lattice
+price with the market price, and moves the volatility by a bracketed secant
+step until the two agree within a tolerance or twelve pricings have run. The
+result (tag, volatility, price, iterations, status) leaves on a 128-bit
+stream, in the order in which quotes finish.
+
+Four lattice slices (``u_slice0`` to ``u_slice3``, module ``lattice_slice``)
+do the induction, each for two quotes at a time. The top (``ivs_engine``)
+holds 256 quote contexts, the scheduler, the secant unit and the lattice
+set-up. It sends each trial's constants to a slice and takes the root value
+back. The ports, the quote and result words, the registers and the reset
+behaviour are given in :doc:`interface`.
+
+The engine is built in ASAP7 for 1.067 GHz (937 ps) at SS, 0.63 V, 100 C,
+with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
+
+Numbers and notation
+--------------------
+
+Every datapath value is an integer with an implied binary point. Qm.f is an
+unsigned value with m integer and f fraction bits; a signed value is said so
+and is two's complement. In the formulas below, ``>>`` is a shift that
+rounds toward minus infinity (an arithmetic shift for signed values), ``//``
+is the floor of the quotient of non-negative integers, and ``sat32(x)`` is
+``min(x, 2**32 - 1)``. No rounding happens anywhere but where a formula
+says so. The reference model (``model/``) computes exactly these formulas and
+is the arbiter of every bit.
+
+Constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - LOG2E
+     - 1549082005
+     - log2(e), Q2.30
+   * - LN2
+     - 2977044472
+     - ln(2), Q0.32
+   * - C3
+     - 715827883
+     - 1/6, Q0.32
+   * - C4
+     - 178956971
+     - 1/24, Q0.32
+   * - C105
+     - 1127428915
+     - 1.05, Q2.30
+   * - ONE
+     - 2**24
+     - 1.0 in Q8.24
+   * - EXP_TABLE[i], i = 0..15
+     - round(2**(i/16) * 2**31)
+     - 2 to the power i/16, Q1.31
+
+The table holds 2147483648, 2242560872, 2341847524, 2445529972, 2553802834,
+2666869345, 2784941738, 2908241642, 3037000500, 3171459999, 3311872529,
+3458501653, 3611622603, 3771522796, 3938502376 and 4112874773.
+
+Power of two
+~~~~~~~~~~~~
+
+``exp2(t)`` takes a signed Q12.24 value t (36 bits) and returns a mantissa m
+(Q1.31, in [1, 2)) and an exponent e (signed), whose value is
+m * 2**(e - 31):
+
+.. code-block:: text
+
+   e  = t >> 24                        # floor of t
+   f  = t & (2**24 - 1)                # fraction, 24 bits
+   fh = f >> 20                        # 4 bits
+   fl = f & (2**20 - 1)                # fl / 2**24 < 1/16
+   g  = (fl * LN2) >> 24               # fl * ln 2, Q0.32
+   y  = C3 + ((g * C4) >> 32)          # Q0.32
+   y  = 2**31 + ((g * y) >> 32)        # Q0.32
+   y  = 2**32 + ((g * y) >> 32)        # Q1.32
+   y  = 2**32 + ((g * y) >> 32)        # exp(g), Q1.32
+   m  = min((EXP_TABLE[fh] * y) >> 32, 2**32 - 1)
+
+``fixed(m, e, F)`` turns such a pair into an unsigned value with F fraction
+bits: with ``k = e - 31 + F``, it is ``m << k`` for k >= 0 and ``m >> -k``
+otherwise, then ``sat32``.
+
+``mulnorm((ma, ea), (mb, eb))`` multiplies two such pairs:
+
+.. code-block:: text
+
+   p = ma * mb                          # Q2.62, in [2**62, 2**64)
+   if p >= 2**63:  m = p >> 32, e = ea + eb + 1
+   else:           m = p >> 31, e = ea + eb
+
+``norm(v, F)`` turns an unsigned value v > 0 with F fraction bits into a
+pair: with L the bit length of v, ``m = v << (32 - L)`` (or ``v >> (L - 32)``
+when L > 32) and ``e = L - 1 - F``.
+
+Quote bounds
+~~~~~~~~~~~~
+
+A quote is priced only if all of these hold; otherwise it retires at once with
+status RANGE, iterations 0, volatility 0 and price 0. SIGMA_LO and SIGMA_HI
+are the core's copies at the edge at which the quote is taken, and
+``sqrt_dt`` and ``lo`` are defined in the next section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Why
+   * - 1 <= N <= 511
+     - bank depth
+   * - S > 0, K > 0, K <= 16 S, S <= 16 K
+     - S/K fits Q8.24 with margin for the lattice
+   * - M <= 16 K
+     - M/K fits Q8.24
+   * - 45965 <= T <= 8 * 2**24 (one day to eight years)
+     - sqrt(dt) fits Q2.30 and stays above 2**-11
+   * - abs(r) <= 2**22 (0.25 per year)
+     - exp(r dt) stays near 1
+   * - abs(r) * T <= N * 2**46 (abs(r) dt <= 0.25)
+     - pu and pd stay below 2 in Q1.23
+   * - SIGMA_HI * sqrt_dt <= 2**59 (sigma_hi sqrt(dt) <= 2)
+     - u fits Q3.29
+   * - lo * sqrt_dt >= 2**38 (sigma sqrt(dt) >= 2**-20)
+     - u - d stays well above zero
+   * - lo < SIGMA_HI
+     - the bracket is not empty
+
+Quote constants
+~~~~~~~~~~~~~~~
+
+The ingress forms these once per quote. S, K and M are Q16.16, T is Q8.24
+and r is signed Q8.24.
+
+.. code-block:: text
+
+   sqrt_dt = isqrt((T << 36) // N)                 # Q2.30, isqrt = floor of the square root
+   rt      = (r * T) >> 24                         # signed Q8.24
+   rtl     = (rt * LOG2E) >> 30                    # signed, r T log2(e), Q.24
+   t_a     = sign(rtl) * (abs(rtl) // N)           # r dt log2(e), truncated toward zero
+   a       = fixed(exp2(t_a), 30)                  # exp(r dt), Q2.30
+   disc    = fixed(exp2(-t_a), 30)                 # exp(-r dt), Q2.30
+   s0k     = (S << 24) // K                        # S/K, Q8.24
+   mk      = (M << 24) // K                        # M/K, Q8.24
+   floor   = (abs(r) * sqrt_dt * C105) >> 56       # 1.05 |r| sqrt(dt), Q4.28
+   lo      = max(SIGMA_LO, floor)
+   hi      = SIGMA_HI
+   floored = floor > SIGMA_LO
+
+The volatility floor keeps p inside (0, 1) for every trial, since a trial
+never lies below ``lo``. Raising the lower bracket end at entry, rather than
+each trial in the set-up, keeps the stored trial equal to the priced one, so
+the secant step and the reported volatility use the value that was priced.
+
+Trial set-up
+~~~~~~~~~~~~
+
+For a trial volatility sigma (Q4.28) the set-up forms the trial word:
+
+.. code-block:: text
+
+   x      = (sigma * sqrt_dt) >> 28                # sigma sqrt(dt), Q2.30, at most 2.0
+   t_x    = (x * LOG2E) >> 36                      # Q12.24
+   u      = fixed(exp2(t_x), 29)                   # Q3.29
+   d      = fixed(exp2(-t_x), 29)                  # Q3.29
+   num    = (a >> 1) - d                           # signed, Q3.29
+   den    = u - d                                  # Q3.29
+   p      = 0 if num <= 0 else min((num << 24) // den, 2**24 - 1)   # Q0.24
+   pu     = (p * disc) >> 31                       # Q1.23
+   pd     = ((2**24 - p) * disc) >> 31             # Q1.23
+   (me, ee) = exp2(-(N * t_x))                     # d^N
+   q      = s0k * me                               # Q9.55
+   L      = bit length of q
+   seed_m = q >> (L - 32)                          # Q1.31
+   seed_e = ee + L - 1 - 55
+
+Lattice
+~~~~~~~
+
+Node values V and spots S are Q8.24 of the strike. The value 0xFFFFFFFF of a
+spot marks a spot that has saturated, and it stays so through every later
+multiply.
+
+Terminal level (n = N, nodes j = 0..N). The spots come from 16 interleaved
+chains held as mantissa and exponent, so that a chain step never waits on a
+multiplier's latency and a tiny S0 d^N keeps its precision:
+
+.. code-block:: text
+
+   U1  = norm(u, 29)                       # u as a pair
+   P1  = mulnorm(U1, U1)                   # u^2
+   P2  = mulnorm(P1, P1)                   # u^4
+   P4  = mulnorm(P2, P2)                   # u^8
+   P8  = mulnorm(P4, P4)                   # u^16
+   G   = mulnorm(P8, P8)                   # u^32, the chain step
+   X0  = (seed_m, seed_e)
+   Xj  = mulnorm(X(j - h), Ph)  for j = 1..15, h the largest power of two <= j
+   Xj  = mulnorm(X(j - 16), G)  for j >= 16
+   S(N, j) = spot(Xj)
+
+where ``spot((m, e))`` is 0xFFFFFFFF for e >= 8, and ``m >> (7 - e)``
+otherwise (zero once the shift reaches 32). S(N, j) is then S0 u^(2j - N) / K.
+
+Induction (levels n = N-1 down to 0, nodes j = 0..n, with k = N - n):
+
+.. code-block:: text
+
+   S(n, j) = mulspot(S(n+1, j),   u)    for k odd
+   S(n, j) = mulspot(S(n+1, j+1), d)    for k even
+   mulspot(s, f) = s if s == 0xFFFFFFFF else sat32((s * f) >> 29)
+   cont    = sat32((pu * V(n+1, j+1) + pd * V(n+1, j)) >> 23)
+   V(n, j) = max(cont, ex(S(n, j)))
+
+and at the terminal level ``V(N, j) = ex(S(N, j))``, where the exercise value
+``ex(s)`` is ``s - ONE`` if ``s > ONE`` else 0 for a call, and ``ONE - s`` if
+``s < ONE`` else 0 for a put. The root value is V(0, 0).
+
+The spot step alternates between the lower child times u and the upper child
+times d, so every spot stays within one step of its terminal twin, and a spot
+that underflows or saturates at the edge of the lattice stays alone there.
+
+Search
+~~~~~~
+
+Trial 1 is ``lo`` and trial 2 is ``hi``. When the root of trial i returns with
+price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
+
+.. code-block:: text
+
+   diff = P - mk                                        # signed
+   if abs(diff) <= TOLERANCE:            retire CONVERGED, report (sigma_i, P)
+   elif i == 1:                          next trial hi
+   elif i == 2 and P_a - mk > 0:         retire OUTSIDE, report (sigma_a, P_a)
+   elif i == 2 and diff < 0:             retire OUTSIDE, report (sigma_i, P)
+   elif i == 12:                         retire MAXITER, report (sigma_i, P)
+   else:
+       if i >= 3: (lo if diff < 0 else hi) = sigma_i
+       ga   = P_a - mk
+       den  = diff - ga
+       num  = diff * (sigma_i - sigma_a)                 # signed, Q.52
+       if den == 0 or abs(num) >= abs(den) << 32:  next = (lo + hi) >> 1
+       else:
+           step = sign(num) * sign(den) * (abs(num) // abs(den))   # Q4.28
+           next = sigma_i - step
+           if next <= lo or next >= hi:               next = (lo + hi) >> 1
+
+TOLERANCE is the core's copy at the time of the test. The iteration count
+reported is i, the number of pricings, the two bracket ends included. The
+reported price is ``sat32((P * K) >> 24)`` in Q16.16.
+
+Top
+---
+
+Data flows from the south pins north to the slices and back.
+
+Ingress
+~~~~~~~
+
+The ingress takes a quote into a holding register, drops ``quote_ready``,
+checks the bounds and forms the constants above with a sequential unit (one
+shared divider, square root and power-of-two datapath), in at most 200
+cycles. It then takes a free context, writes the four context words in one
+port cycle, and puts the context number on the ready queue. A RANGE quote
+takes no context; its result goes to the result queue.
+
+Context memories
+~~~~~~~~~~~~~~~~
+
+Four fakeram_256x128 macros, indexed by context number. The macro has no
+write mask, so every write is a whole word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - A
+     - 31:0, 63:32, 95:64, 104:96, 105, 106
+     - mk, K, tag, N, put, floored
+   * - B
+     - 31:0, 63:32, 95:64, 127:96
+     - sqrt_dt, a, disc, s0k
+   * - C
+     - 31:0, 63:32, 67:64
+     - lo, hi, iterations dispatched
+   * - D
+     - 31:0, 63:32, 95:64
+     - sigma_a, P_a (the previous trial and its price), sigma_b (the trial
+       in the lattice)
+
+Unused bits are written as zero.
+
+Scheduler and slots
+~~~~~~~~~~~~~~~~~~~
+
+Eight slots (slot s is slot s mod 2 of slice s div 2) each carry one quote
+for all its trials. A free slot takes the context at the head of the ready
+queue, in the slot order 0, 2, 4, 6, 1, 3, 5, 7. Its first trial passes the
+set-up like any other. A slot is freed when its result has entered the result
+queue.
+
+Feedback pipeline
+~~~~~~~~~~~~~~~~~
+
+A returning root, or a slot start, enters the feedback pipeline. It accepts
+one entry every two cycles, roots before starts, the lowest slot number first
+among waiting roots. An entry reads the context (A to D), runs the search
+step, the set-up, writes C and D back, and sends the trial to its slot. The
+budget from ``root_valid`` at a slice to that slot's ``trial_valid`` at the
+slice is 64 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - slice boundary and spine to the center, arbitration
+     - 4
+   * - context read
+     - 3
+   * - secant, one divide
+     - 15
+   * - set-up, one divide and the exponentials
+     - 21
+   * - dispatch and spine to the slice
+     - 5
+   * - queueing, eight roots arriving together
+     - 14
+   * - spare
+     - 2
+
+Each divide takes at most 9 cycles. Eight roots within two cycles queue at
+most 14 cycles.
+
+Result egress
+~~~~~~~~~~~~~
+
+A finished quote's result waits in its slot's result register and moves into
+an eight-entry queue in finishing order, then to the port. Backpressure on
+``result_ready`` therefore holds only finished slots and never the feedback
+pipeline.
+
+APB and configuration
+~~~~~~~~~~~~~~~~~~~~~
+
+The register file runs on ``apb_clk``. The configuration bundle (SIGMA_LO,
+SIGMA_HI, TOLERANCE) crosses to ``core_clk`` with a four-phase request and
+acknowledge through two-flop synchronizers, held stable while the request is
+high. The counter snapshot crosses back the same way, continuously. The
+outcomes are in :doc:`interface`.
+
+Resets, clock gates and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register resets synchronously from its domain's synchronized reset,
+because the ASAP7 scan flop (SDFH) has no asynchronous reset. Each reset pin
+passes through a two-flop synchronizer whose assertion is synchronized as
+well, so ``quote_ready``, ``result_valid`` and ``apb_pready`` are driven from
+flops of their own clock and fall at a clock edge. ``scan_mode`` bypasses the
+synchronizers.
+
+Clock gates (ICGx1 with its test enable on ``scan_en``), SRAMs and
+synchronizers stand behind wrappers. Each gate's enable includes its domain's
+synchronized reset, so every gated register sees its reset.
+
+Full scan uses SDFH at both levels: eight chains in each slice and eight in
+the top's own logic, 40 in all, at the top's west ports. The scan ports are
+declared in the RTL and tied off until insertion.
+
+Lattice slice
+-------------
+
+Each slice has ``LANES`` = 4 lanes (2 is accepted; 3 is not built). Node j of
+a level lives in lane j mod LANES at address j div LANES. Value and spot share
+one 64-bit word (value in bits 31:0). Each lane has four banks of 128x64
+(fakeram7_128x64): two ping-pong sides for each of the two slots, 16 macros
+per slice. The terminal level is written to side 0 and each level n to side
+(N - n) mod 2. With ``LANES`` = 2 each (lane, slot, side) takes two macros,
+still 16.
+
+Schedule
+~~~~~~~~
+
+The lanes take one group of LANES consecutive nodes a cycle, from one slot.
+A level of n + 1 nodes has ceil((n + 1) / LANES) groups, issued in increasing
+node order. Cycle numbers are rising edges of ``core_clk`` counted at the
+slice's ports, and T0 is the edge at which ``trial_valid`` is sampled.
+
+- A slot's terminal level may issue from T0 + 40 on (SEED = 40, the seed
+  unit's time).
+- A slot's level n < N may issue its first group from the edge of the last
+  group of level n + 1 plus 7 on (P = 7). Its later groups may issue at any
+  edge.
+- At each edge, of the slots that may issue, the one with the smaller current
+  level n goes first, and slot 0 in a tie. The other slot issues at every
+  edge at which the first may not. A level can therefore be interrupted after
+  any group.
+- After slot s issues group g at edge t, its lane 0 bank on the read side is
+  read again at address g + 1 at edge t + 1, whatever issues then. Lane 3
+  takes node 4g + 4 from that read. That bank is idle at t + 1 unless slot s
+  issues group g + 1 there, which reads the same word.
+- ``root_valid`` for the slot is sampled high at the slice's port at the edge
+  of its level-0 issue plus 8.
+
+The RTL meets these numbers exactly, padding where its pipeline is shorter.
+The pricing cycles of a slot are the edges from T0 to its ``root_valid``.
+
+Throughput
+~~~~~~~~~~
+
+A 127-step pricing has 128 levels and 8,256 node updates, 2,112 groups when
+packed four a cycle. The target is 2,200 cycles per pricing per slice in the
+sustained run, which leaves 88 cycles per pricing for bubbles at small
+levels, the seed and the feedback that the other slot does not hide. The
+reference model gives the figure from both slots in phase, as after reset.
+
+Lane datapath
+~~~~~~~~~~~~~
+
+Each lane has two 32x24 multiplies and an add (continuation), a 32x32 multiply
+(spot), the exercise value and the max. Lane 3 needs node j + 1 from lane 0,
+so it runs one cycle behind the others. The node read is one cycle: the
+address is at the bank's pins at edge t, and at edge t + 1 the lane's read
+register holds the selected word.
