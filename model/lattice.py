@@ -50,21 +50,27 @@ class Trial:
         )
 
 
-def setup(constants, sigma):
-    """Trial word constants for one trial volatility (Q4.28)."""
-    N = constants.steps
+def factors(constants, sigma):
+    """Step exponent t_x, u, d and p for one trial volatility (Q4.28)."""
     x = (sigma * constants.sqrt_dt) >> 28
     t_x = (x * LOG2E) >> 36
     u = fixed(exp2(t_x), 29)
     d = fixed(exp2(-t_x), 29)
-
-    # PROBABILITIES
     num = (constants.a >> 1) - d
     den = u - d
     if num <= 0:
         p = 0
     else:
         p = min((num << 24) // den, (1 << 24) - 1)
+    return t_x, u, d, p
+
+
+def setup(constants, sigma):
+    """Trial word for one trial volatility (Q4.28)."""
+    N = constants.steps
+    t_x, u, d, p = factors(constants, sigma)
+
+    # PROBABILITIES
     pu = (p * constants.disc) >> 31
     pd = (((1 << 24) - p) * constants.disc) >> 31
 
