@@ -178,8 +178,10 @@ def simulate(trials, lanes=4, data=False, reread=True, follow=None, limit=10_000
     records = list(pending)
     edge = pending[0].edge if pending else 0
     while pending or any(pricing is not None for pricing in machine.active) or machine.deferred:
-        while pending and pending[0].edge == edge:
+        if pending and pending[0].edge == edge:
             machine.start(pending.pop(0))
+            if pending and pending[0].edge == edge:
+                raise ValueError("two trials at edge %d, the trial port takes one a cycle" % edge)
         for pricing in machine.step(edge):
             if follow is not None:
                 item = follow(pricing)
@@ -212,6 +214,8 @@ def pricing_time(steps, lanes=4):
 def sustained(gap, steps=127, per_slot=24, lanes=4, start=16, skip=2, window=20):
     """Both slots in phase, each root followed by that slot's next trial gap cycles later.
 
+    The trial port takes one trial a cycle, so slot 1's first trial follows slot 0's by one edge.
+
     Returns the records and the cycles per pricing per slice, measured on each slot
     from its root number skip to its root number skip + window.
     """
@@ -225,7 +229,7 @@ def sustained(gap, steps=127, per_slot=24, lanes=4, start=16, skip=2, window=20)
         counts[pricing.slot] += 1
         return (pricing.root_edge + gap, pricing.slot, steps)
 
-    records, _ = simulate([(start, 0, steps), (start, 1, steps)], lanes=lanes, follow=follow)
+    records, _ = simulate([(start, 0, steps), (start + 1, 1, steps)], lanes=lanes, follow=follow)
     rate = 0.0
     for slot in (0, 1):
         roots = sorted(pricing.root_edge for pricing in records if pricing.slot == slot)

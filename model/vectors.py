@@ -53,7 +53,29 @@ def slice_word(pricing):
     return word
 
 
+def one_per_edge(items, follow):
+    """Move a follow-up trial off an edge that already carries one."""
+    used = {item[0] for item in items}
+
+    def wrapped(pricing):
+        item = follow(pricing)
+        if item is None:
+            return None
+        edge = item[0]
+        while edge in used:
+            edge += 1
+        used.add(edge)
+        return (edge,) + tuple(item[1:])
+
+    return wrapped
+
+
 def run_slice(items, follow=None):
+    if len({item[0] for item in items}) != len(items):
+        first, second = items[0], items[1]
+        items = [first, (second[0] + 1,) + tuple(second[1:])] + list(items[2:])
+    if follow is not None:
+        follow = one_per_edge(items, follow)
     records, machine = simulate(items, data=True, follow=follow)
     for pricing in records:
         expected = root(pricing.trial)
@@ -122,12 +144,13 @@ def slice_sustained(rng, gap=48, per_slot=8):
         counts[pricing.slot] += 1
         return (pricing.root_edge + gap, pricing.slot, 127, random_trial(rng, 127))
 
-    items = [(FIRST_EDGE, slot, 127, template[slot]) for slot in (0, 1)]
+    items = [(FIRST_EDGE + slot, slot, 127, template[slot]) for slot in (0, 1)]
     records, end = run_slice(items, follow)
     _, figure = sustained(gap, per_slot=per_slot, start=FIRST_EDGE, skip=2, window=per_slot - 3)
     _, steady = sustained(gap)
     notes = [
-        "both slots in phase at edge %d, 127 steps, next trial %d cycles after each root" % (FIRST_EDGE, gap),
+        "both slots in phase (edges %d and %d), 127 steps, next trial %d cycles after each root"
+        % (FIRST_EDGE, FIRST_EDGE + 1, gap),
         "model figure for this run: %.1f cycles per pricing per slice (roots 2 to %d of each slot)"
         % (figure, per_slot - 1),
         "model figure in steady state: %.1f cycles per pricing per slice (roots 2 to 22 of each slot)" % steady,

@@ -393,6 +393,8 @@ def test_priority_goes_to_the_lower_level():
 def test_busy_slot_is_refused():
     with pytest.raises(ValueError):
         simulate([(0, 0, 3), (50, 0, 3)])
+    with pytest.raises(ValueError):
+        simulate([(20, 0, 3), (20, 1, 3)])
     done, _ = simulate([(0, 0, 3)])
     simulate([(0, 0, 3), (done[0].root_edge + 1, 0, 3)])
 
