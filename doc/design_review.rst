@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and were given only the requirements and the
+plan. Each finding below came with a failing case, and the plan now carries
+the fix. A second reading of the plan gave the cases S1 to S5. Every row
+names the test or run that covers it. No requirement was eased.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight slots can return roots within two cycles. With one root taken
+       every four cycles the eighth waits 28 cycles, and its feedback takes
+       78 cycles against 64.
+     - serious
+     - The feedback pipeline takes a root every two cycles, each divide
+       takes at most 9 cycles, the budget sums to 62 with 2 spare, and roots
+       go before ingress at the context memories.
+     - top bench run ``eight`` (FEEDBACK_MAX at most 64) and the ``workload``
+       run's ``feedback_cycles`` figure
+   * - R2
+     - Strict alternation of the two slots by level locks them in phase, and
+       a 127-step pricing takes 2,209.5 cycles with the seed latency.
+     - serious
+     - Pipeline depth P = 7 including lane 3's lag, the slot travels as a
+       pipeline tag, fewer-levels-left first with the other slot filling
+       every free cycle, seed latency inside the 88-cycle allowance.
+     - the model's schedule study (``make model-test``) and the slice bench
+       run ``sustained`` (``pricing_cycles``), from an in-phase start
+   * - R3
+     - Lane 3 reads lane 0's next word from the following cycle's read, which
+       at the end of a level with a multiple of four nodes belongs to the
+       other slot or to nobody. The top node of levels 3, 7, ..., 123 is
+       wrong.
+     - serious
+     - The finishing slot's lane 0 bank is read again in the next cycle, with
+       lane 3's own select over lane 0's four banks. This is now done after
+       every issue (see S2).
+     - slice bench runs ``pair`` and ``single`` (every root value and root
+       edge against the model, other slot busy and idle)
+   * - R4
+     - With every spot formed from S0 d^N by multiplies by u, S0 d^N = 1.5e-10
+       at 511 steps and sigma 1.0 underflows Q8.24, every spot is zero, and
+       every call reads as outside the bracket.
+     - serious
+     - Terminal spots come from mantissa-and-exponent chains converted per
+       node, and the induction alternates the lower child times u with the
+       upper child times d.
+     - model accuracy tests at 511 steps (sigma 0.7 and 1.0) and 31 steps
+       (sigma 2.0), and the same quotes in the top bench run ``limits``
+   * - R5
+     - The lower bracket end gives p outside (0, 1): 31 steps, 2 years,
+       r = 5%, sigma 0.01 gives p = 1.14.
+     - serious
+     - The lower bracket end is raised to max(sigma_lo, 1.05 abs(r)
+       sqrt(dt)) when the quote enters, and the result's floored bit is set.
+     - model tests and the top bench run ``limits``
+   * - R6
+     - A core reset alone puts the core's copy of the configuration back to
+       its reset values while the APB registers keep the programmed ones.
+     - serious
+     - After a core reset the core fetches the whole configuration and holds
+       ``quote_ready`` low until it has arrived. After an APB reset the reset
+       values are sent.
+     - top bench runs ``core_reset`` and ``apb_reset``
+   * - R7
+     - A registered ready still accepts a transfer at the first edge after
+       the reset pin falls, and the quote is then dropped.
+     - serious
+     - Replaced by the fix of S3: reset assertion is synchronized, and the
+       handshake outputs fall from flops at the edge at which the logic enters
+       reset. A transfer at an earlier edge is taken by logic that is not yet
+       in reset.
+     - top bench runs ``core_reset`` and ``apb_reset``
+   * - R8
+     - A clock gate whose enable is the write access stays closed during
+       reset, so gated registers keep random contents.
+     - serious
+     - Every gate's enable includes its domain's synchronized reset.
+     - the four-state simulation after reset (no control output unknown) and
+       register reads after each reset in the top bench
+   * - R9
+     - A 510 x 255 um die with a 60 um column leaves the top's region at 30%
+       utilization.
+     - serious
+     - Centre column about 44 um, slices about 104 x 215 um, a south band and
+       a west strip; the slice height is set from the first synthesis so that
+       both regions reach 63%.
+     - the floorplan check (``make check-floorplan``) on the placed design
+   * - R10
+     - Two context words were overfull (330 bits in 256, 134 in 128).
+     - minor
+     - Only what the search needs is kept, and count and status moved to the
+       bracket word.
+     - the context map in the specification and the top bench
+   * - R11
+     - LANES = 3 needs 171 words per lane and 24 macros per slice.
+     - minor
+     - LANES is 4 or 2; 3 is not built.
+     - the specification
+   * - R12
+     - "12 iterations" was ambiguous.
+     - minor
+     - An iteration is one lattice pricing, the two bracket ends included, and
+       the result reports the count.
+     - top bench run ``limits`` (the MAXITER quote)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a negative rate the discounted down probability exceeds 1. A
+       one-step put, one year, r = -5%, S0 = K, floored sigma 0.0525 gives
+       pd = 1.0275, which wraps in unsigned Q0.24, and a market price of 0.03
+       then looks inside the bracket.
+     - serious
+     - pu and pd are held as unsigned Q1.23, and the quote bounds keep
+       abs(r) dt at most 0.25, so both stay below 2.
+     - model test of the case and the same quote in the top bench run
+       ``limits``
+   * - S2
+     - Slot priority can interrupt a level, but lane 3's extra read was
+       specified only after a level's last issue, so lane 3 took a stale word
+       in mid-level.
+     - serious
+     - A level may be interrupted after any group, and lane 0's bank of the
+       issuing slot is read again at the next address in the cycle after
+       every issue.
+     - slice bench runs ``pair`` and ``random`` (interrupted levels, every
+       root value and edge against the model)
+   * - S3
+     - Handshake outputs gated by an asynchronously asserted reset fall at
+       any time, inside a running neighbour's setup window.
+     - serious
+     - Reset assertion is synchronized too, and ``quote_ready``,
+       ``result_valid`` and ``apb_pready`` are driven from flops of their own
+       clock.
+     - top bench run ``core_reset`` (the outputs change only at clock edges)
+   * - S4
+     - A trial raised to the floor in the set-up is stored and reported at its
+       old value, and the secant pairs the old value with the new price.
+     - serious
+     - The lower bracket end and the first trial are raised in the context
+       when the quote enters, so every stored trial is the priced one.
+     - model test (one step, r = 10%) and the same quote in the top bench run
+       ``limits``
+   * - S5
+     - The top's IR analysis sees only the context macros' 12 mW, while the
+       slices draw their SRAMs' 96 mW and most of the cells' power through
+       the same grid.
+     - serious
+     - In the top's IR run each slice is loaded at its supply pins with the
+       total power of its own run.
+     - not built yet: the top's IR run follows the first routed slices

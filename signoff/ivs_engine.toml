@@ -1,0 +1,42 @@
+include = "signoff/ivs_engine.limits.toml"
+design = "designs/ivs_engine.json"
+patience = 3
+
+[files]
+synth = "build/ivs_engine/synth.v"
+def = "build/ivs_engine/final.def"
+gds = "build/ivs_engine/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "lattice_slice"
+lef = "build/lattice_slice/views/lattice_slice.lef"
+gds = "build/lattice_slice/final.gds"
+lib = { slow = "build/lattice_slice/views/lattice_slice_slow.lib", fast = "build/lattice_slice/views/lattice_slice_fast.lib", typical = "build/lattice_slice/views/lattice_slice_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ivs_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ivs_engine.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and pass through two-flop synchronizers"
