@@ -1,0 +1,245 @@
+Reference model
+===============
+
+The reference model is a Python package (``model/``) that computes the
+arithmetic of the specification bit for bit and simulates one lattice slice
+cycle by cycle. It gives the testbenches their expected values and cycle
+numbers, and it gives the accuracy and throughput figures in this note.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``model.arith``
+     - constants, ``exp2``, ``fixed``, ``mulnorm``, ``norm``, ``isqrt``
+   * - ``model.quote``
+     - quote word, bounds, quote constants, configuration reset values
+   * - ``model.lattice``
+     - trial set-up and trial word, terminal chains, induction, root value
+   * - ``model.search``
+     - search of one quote and the result word
+   * - ``model.schedule``
+     - slice issue schedule, node banks with lane 3's second read, sustained run
+   * - ``model.reference``
+     - American CRR lattice in double precision
+   * - ``model.study``
+     - accuracy table and schedule figures
+   * - ``model.vectors``
+     - generator of the vector files in ``tests/cases``
+
+A lattice level is computed on NumPy ``uint64`` arrays, because no product
+there reaches 2**64 (a spot times u or d stays below 2**64, and
+pu V + pd V below 2**57). Everything else uses Python integers.
+
+We use these commands:
+
+- ``make model-test`` runs ``tests/test_model.py`` (pytest must be installed).
+- ``make model-vectors`` writes every vector file again. The generator is
+  seeded, so an unchanged model writes identical files.
+- ``python3 -m model.study`` prints the figures below.
+
+Vector files
+------------
+
+Every file is read with ``$readmemh``. Its first line says that it is
+generated and by which command, and lines starting with ``//`` are comments.
+
+A slice file has one 320-bit word per trial, in order of trial edge. Edge 0
+is the first rising edge at which the slice samples ``core_rst_n`` high. At
+most one trial is given per edge, and a slot's trial comes after the edge of
+its previous ``root_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 191:0
+     - ``trial_data``
+   * - 192
+     - ``trial_slot``
+   * - 199:193
+     - zero
+   * - 231:200
+     - edge at which ``trial_valid`` is sampled
+   * - 263:232
+     - expected ``root_value``
+   * - 295:264
+     - expected edge at which ``root_valid`` is sampled high
+   * - 319:296
+     - zero
+
+A top set has three files. ``top_NAME_quotes.mem`` holds the 256-bit quote
+words, ``top_NAME_results.mem`` the expected 128-bit result words in the same
+order, and ``top_NAME_config.mem`` the values of SIGMA_LO, SIGMA_HI and
+TOLERANCE that the testbench writes before the first quote. Results leave the
+engine out of order, so the testbench matches them by tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Contents
+   * - ``slice_single``
+     - 1, 2, 3, 4, 5, 7, 8, 31 and 127 steps on slot 0, then on slot 1, the
+       other slot idle
+   * - ``slice_pair``
+     - both slots with 1 to 127 steps in many relative phases, including
+       levels with a multiple of four nodes with the other slot busy and idle
+   * - ``slice_sustained``
+     - 127-step pricings on both slots from edges 16 and 17, each next trial
+       48 cycles after its root, eight per slot
+   * - ``slice_long``
+     - one 511-step pricing on slot 1 while slot 0 runs 31-step pricings
+   * - ``slice_random``
+     - random steps from 1 to 200, random gaps, trial words of random quotes
+   * - ``top_workload``
+     - 24 quotes of 127 steps that converge in 5 to 9 iterations
+   * - ``top_limits``
+     - 511 steps, 1 step, the volatility floor, negative rate with pd above
+       one, both bracket ends outside, equal trial prices, bounds met exactly
+       and one RANGE quote per bound
+   * - ``top_maxiter``
+     - TOLERANCE 0, four quotes that stop after twelve pricings and one that
+       meets its price exactly
+   * - ``top_bounds``
+     - SIGMA_LO 0x100 and SIGMA_HI 0.25, the only way to reach the bounds on
+       ``lo sqrt(dt)`` and ``lo < SIGMA_HI``
+   * - ``top_random``
+     - 30 random quotes of 1 to 63 steps, a fifth of them with a field near or
+       past its bound, reserved bits set
+
+Accuracy
+--------
+
+We compare the model's root value with the same American CRR lattice in
+double precision, built from the same quantized S/K, T, r and sigma. Every
+case has T = 1 and r = 0.05. The limit that we hold the model to is 1.0e-4 of
+the strike. Errors are model minus double, in units of 1e-6 of the strike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Sigma
+     - Type
+     - S/K 0.8
+     - S/K 1.0
+     - S/K 1.2
+   * - 511
+     - 0.7
+     - call
+     - -31.3
+     - -43.1
+     - -56.4
+   * - 511
+     - 0.7
+     - put
+     - -19.3
+     - -20.2
+     - -19.6
+   * - 511
+     - 1.0
+     - call
+     - -38.6
+     - -50.9
+     - -64.2
+   * - 511
+     - 1.0
+     - put
+     - -25.7
+     - -25.9
+     - -25.2
+   * - 127
+     - 0.3
+     - call
+     - -4.6
+     - -7.1
+     - -10.1
+   * - 127
+     - 0.3
+     - put
+     - -0.3
+     - -2.8
+     - -3.2
+   * - 31
+     - 2.0
+     - call
+     - -3.8
+     - **+9158.7**
+     - -9.6
+   * - 31
+     - 2.0
+     - put
+     - -1.8
+     - -1.7
+     - -1.7
+
+The errors are negative because every shift in the datapath rounds toward
+minus infinity, and they grow with the number of levels. At 511 steps and
+sigma 1.0 the root spot is 1.7e-5 below S/K and the root value is within the
+limit, so the spots near the money do not underflow.
+
+One case misses the limit: the 31-step at-the-money call at sigma 2.0. Its
+terminal spot at j = 23 is u**15 K (about 219 K), below the Q8.24 ceiling of
+256 K, but the first odd step multiplies it by u (about 1.43) and saturates
+it. The saturated marker then stays through the even step, which would have
+brought it back to its terminal value, so the exercise value along that
+diagonal is taken as 255 K and the call comes out 0.0092 K too high. Any lattice in which a terminal spot
+falls between 256 K / u and 256 K is affected. The effect is small at 511
+steps because u is close to one. The case stays in the tests as an expected
+failure.
+
+The root value is not smooth in sigma at the level of its last bits. Over
+200 volatilities spaced 1000 * 2**-28 apart from sigma 1.0 (call, S/K 1.0),
+the root departs from a fitted quadratic by at most 78 Q8.24 units at 127
+steps (25 rms) and 296 units at 511 steps (78 rms). The reset TOLERANCE is
+168 units, so at 511 steps the secant can step across the market price
+without landing inside the tolerance, and some 511-step quotes stop at
+MAXITER with the market price inside the bracket.
+
+Schedule
+--------
+
+With the other slot idle, a pricing of N steps with LANES = 4 takes
+
+   40 + sum over n = 1..N of (ceil((n + 1) / 4) + 6) + 8
+
+cycles from ``trial_valid`` to ``root_valid``, which is 377 cycles for 31
+steps, 2,921 for 127 and 36,137 for 511.
+
+For the sustained figure both slots start in phase, slot 0's first trial at
+edge 16 and slot 1's at edge 17 (the trial port takes one trial a cycle).
+Every root is followed by that slot's next 127-step trial F cycles later. We
+measure each slot from its root 2 to its root 22, add the two slots' rates,
+and invert the sum, which gives cycles per pricing per slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - F = 48 (no queueing)
+     - F = 62 (whole budget)
+   * - 4
+     - 2,181.0
+     - 2,181.0
+   * - 2
+     - 4,202.0
+     - 4,202.0
+
+With four lanes the target of 2,200 cycles is met, with 19 cycles to spare.
+In steady state the two slots run half a period apart. The slot at the lower
+level has priority, so the other one fills its gaps between levels, and 69 of
+the 2,181 cycles issue nothing:
+
+- 51 while both slots are pricing and both wait for a level change at once,
+- 18 while one slot is between pricings (from its level-0 issue through the
+  feedback wait and the seed) and the other runs alone, with a six-cycle gap
+  at each of its levels.
+
+The 14 extra cycles of F = 62 are filled by the other slot, so the figure is
+the same as for F = 48. Two lanes cannot reach the target, because a 127-step
+pricing needs 4,160 groups with them.
+
+All figures in this note come from ``python3 -m model.study``.
