@@ -1,0 +1,26 @@
+# SYNTHESIS AND LAYOUT TOOLS
+# mk/flow.mk calls these with $(call ...); nothing outside tools/ names the tools.
+THREADS      ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_DIR      ?= $(BUILD)/kit
+
+# Price of the leakier Vt in synthesis; 0.25 keeps SLVT near a tenth of the cells.
+SYNTH_LEAK_PRICE ?= 0.25
+
+# gatesyn: $(call synthesize,LEVEL,SOURCES,MACROS,BLACKBOXES)
+define synthesize
+	@mkdir -p $(BUILD)/$(1)
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_FILES="$(2)" SYNTH_MACROS="$(3)" SYNTH_BLACKBOX="$(4)" \
+	SYNTH_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	  gatesyn tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1 || (tail -n 20 $(BUILD)/$(1)/synth.log; false)
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log
+endef
+
+# laypnr: $(call layout,LEVEL,STAGE)
+define layout
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	  laypnr -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || (tail -n 20 $(BUILD)/$(1)/logs/$(2).log; false)
+endef
