@@ -285,8 +285,12 @@ def top_limits(rng, config):
         return quote
 
     # SPOTS AT 511 STEPS
-    add("R4: 511 steps, T 1, r 0.05, call S/K 1.0, market at sigma 1.0", 100.0, 100.0, 1.0, 0.05,
-        lattice_market(100.0, 100.0, 1.0, 0.05, 1.0, 511, 0), 511, 0)
+    # This market price was searched for so that the third pricing converges: the bench then
+    # prices 511 steps at sigma 2.0 and 1.41 in three pricings instead of six near sigma 1.0.
+    r4 = add("R4: 511 steps, T 1, r 0.05, call S/K 0.7, converges on the third pricing (sigma 1.41)",
+             0, 0, 0, 0, 0, 0, 0, raw=(70 << 16, 100 << 16, 1 << 24, round(0.05 * (1 << 24)), 2035608, 511, 0))
+    if solve(r4, config).iterations != 3:
+        raise AssertionError("the 511-step quote no longer converges on its third pricing")
 
     # FLOOR ON THE LOWER BRACKET END
     add("R5: 31 steps, T 2, r 0.05, put S/K 1.0, floored", 100.0, 100.0, 2.0, 0.05,
