@@ -107,8 +107,8 @@ engine out of order, so the testbench matches them by tag.
      - SIGMA_LO 0x100 and SIGMA_HI 0.25, the only way to reach the bounds on
        ``lo sqrt(dt)`` and ``lo < SIGMA_HI``
    * - ``top_random``
-     - 30 random quotes of 1 to 63 steps, a fifth of them with a field near or
-       past its bound, reserved bits set
+     - 30 random quotes of 1 to 63 steps, about half of them with one field
+       moved to the edge of its range, reserved bits set
 
 Accuracy
 --------

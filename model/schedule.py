@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-from .lattice import SATURATED, exercise, node, terminal_chain, spot
+from .lattice import exercise, node, spot, terminal_chain
 
 SEED = 40           # trial_valid to the first terminal-level issue
 DEPTH = 7           # last group of a level to the first group of the next (P)

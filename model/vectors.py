@@ -412,7 +412,7 @@ def top_random(rng, config):
         fields = dict(
             spot=round(spot * 65536), strike=round(strike * 65536), expiry=round(expiry * (1 << 24)),
             rate=round(rate * (1 << 24)), market=round(market * 65536), steps=steps, put=put)
-        # Push one field in five slightly past its bound.
+        # About half the quotes get one field moved to the edge of its range.
         edge = rng.randrange(10)
         if edge == 0:
             fields["spot"] = fields["strike"] * 16 + rng.randint(-2, 2)

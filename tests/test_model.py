@@ -274,7 +274,7 @@ def test_accuracy_against_double(steps, sigma, put, ratio):
 
 
 def test_double_lattice_against_black_scholes():
-    # a 511-step European-free check: an American call without dividends equals the European one
+    # an American call without dividends is worth the European call
     s, t, r, sigma = 1.0, 1.0, 0.05, 0.3
     d1 = (math.log(s) + (r + sigma * sigma / 2) * t) / (sigma * math.sqrt(t))
     d2 = d1 - sigma * math.sqrt(t)
