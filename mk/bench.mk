@@ -4,12 +4,12 @@ BENCH_DIR   ?= $(BUILD)/bench
 BENCH_JOBS  ?= 4
 BENCH_FLAGS ?= --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_JOBS)
 
-# RTL file lists come from the design descriptions once they exist
-design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"),$(2))
-BENCH_RTL_DEFAULT = $(wildcard rtl/*.sv rtl/macros/*.sv tb/models/*.sv)
+# RTL file lists come from the design descriptions, with the macro and kit cell models beside them
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"),$(wildcard rtl/*.sv))
+BENCH_MODELS = $(wildcard rtl/macros/*.sv tb/models/*.sv)
 
-SLICE_RTL  := $(call design_files,designs/lattice_slice.json,$(BENCH_RTL_DEFAULT))
-TOP_RTL    := $(call design_files,designs/ivs_engine.json,$(BENCH_RTL_DEFAULT))
+SLICE_RTL  := $(call design_files,designs/lattice_slice.json) $(BENCH_MODELS)
+TOP_RTL    := $(call design_files,designs/ivs_engine.json) $(BENCH_MODELS)
 SLICE_RUNS ?= single pair sustained long random
 TOP_RUNS   ?= workload backpressure core_reset apb_reset apb limits eight random
 PERIOD_NS  ?= 0.937
