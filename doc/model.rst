@@ -197,7 +197,9 @@ the root departs from a fitted quadratic by at most 78 Q8.24 units at 127
 steps (25 rms) and 296 units at 511 steps (78 rms). The reset TOLERANCE is
 168 units, so at 511 steps the secant can step across the market price
 without landing inside the tolerance, and some 511-step quotes stop at
-MAXITER with the market price inside the bracket.
+MAXITER with the market price inside the bracket. The at-the-money call
+(T = 1, r = 0.05) with the double-precision price for sigma 1.175 as its
+market price is one of them.
 
 Schedule
 --------

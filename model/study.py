@@ -5,6 +5,7 @@ from .lattice import root, setup
 from .quote import Config, Quote, constants
 from .lattice import levels
 from .schedule import SEED, pricing_time, simulate, sustained
+from .search import solve
 
 ACCURACY_LIMIT = 1.0e-4     # of the strike
 ACCURACY_STEPS = ((511, 0.7), (511, 1.0), (127, 0.3), (31, 2.0))
@@ -125,6 +126,13 @@ def main():
     for steps in (127, 511):
         largest, rms = rounding_noise(steps)
         print("%5d steps: largest %.0f, rms %.0f (TOLERANCE reset value 168)" % (steps, largest, rms))
+
+    market = reference.price(1.0, 1.0, 0.05, 1.175, 511, 0) * 100.0
+    quote = Quote(spot=100 << 16, strike=100 << 16, expiry=1 << 24, rate=round(0.05 * (1 << 24)),
+                  market=round(market * 65536), steps=511, put=0, tag=0)
+    result = solve(quote, Config())
+    print("511-step call, S/K 1.0, market at the double price for sigma 1.175: status %d after %d pricings"
+          % (result.status, result.iterations))
 
     print()
     for steps, sigma in ((511, 0.7), (511, 1.0)):
