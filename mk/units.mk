@@ -7,7 +7,7 @@ UNITS_DIR   ?= $(BUILD)/units
 UNITS_JOBS  ?= 4
 UNITS_SEED  ?= 1
 UNITS_FLAGS ?= --binary --timing --assert -Wno-fatal -j $(UNITS_JOBS) --x-assign unique --x-initial unique
-UNITS       ?= exp2 divider setup secant
+UNITS       ?= exp2 divider setup secant constants
 
 UNITS_RTL_exp2      := rtl/ivs_exp2.sv
 UNITS_RTL_divider   := rtl/ivs_divider_pipe.sv

@@ -154,6 +154,76 @@ def setup_vectors(rng, count):
     return words
 
 
+# QUOTE CONSTANTS
+
+def replace(quote, **fields):
+    values = dict(spot=quote.spot, strike=quote.strike, expiry=quote.expiry, rate=quote.rate,
+                  market=quote.market, steps=quote.steps, put=quote.put, tag=quote.tag)
+    values.update(fields)
+    return Quote(**values)
+
+
+def edge_quotes(rng):
+    """Quotes on each bound, and just past it."""
+    quote, config, _ = quotes_in_range(rng, 1)[0]
+    S, K = quote.spot, quote.strike
+    cases = [
+        replace(quote, steps=0),
+        replace(quote, spot=0),
+        replace(quote, strike=0),
+        replace(quote, strike=16 * S) if 16 * S < 1 << 32 else replace(quote, spot=K // 16),
+        replace(quote, strike=16 * S + 1) if 16 * S < 1 << 32 else replace(quote, spot=K // 16 - 1),
+        replace(quote, spot=16 * K) if 16 * K < 1 << 32 else replace(quote, strike=S // 16),
+        replace(quote, spot=16 * K + 1) if 16 * K < 1 << 32 else replace(quote, strike=S // 16 - 1),
+        replace(quote, market=16 * K),
+        replace(quote, market=16 * K + 1),
+        replace(quote, expiry=T_MIN, rate=0),
+        replace(quote, expiry=T_MIN - 1, rate=0),
+        replace(quote, expiry=T_MAX, rate=0),
+        replace(quote, expiry=T_MAX + 1, rate=0),
+        replace(quote, expiry=rng.getrandbits(32), rate=0),
+        replace(quote, expiry=1 << 24, rate=R_MAX, steps=1),
+        replace(quote, expiry=1 << 24, rate=-R_MAX, steps=1),
+        replace(quote, expiry=1 << 24, rate=R_MAX + 1, steps=1),
+        replace(quote, expiry=1 << 24, rate=-R_MAX - 1, steps=1),
+        replace(quote, rate=-(1 << 31)),
+        replace(quote, rate=rng.getrandbits(32) - (1 << 31)),
+    ]
+    # |r| T = N 2^46 exactly, and one above
+    steps = rng.randrange(1, 9)
+    cases.append(replace(quote, steps=steps, expiry=steps << 24, rate=R_MAX))
+    cases.append(replace(quote, steps=steps, expiry=(steps << 24) + 1, rate=-R_MAX))
+    configs = [config] * len(cases)
+    # one-year steps give sqrt_dt = 2^30, so the bracket bounds meet exactly
+    year = replace(quote, steps=steps, expiry=steps << 24, rate=0)
+    for low, high in ((1 << 8, 1 << 29), ((1 << 8) - 1, 1 << 29), (1 << 8, (1 << 29) + 1),
+                      (1 << 20, 1 << 20), ((1 << 20) + 1, 1 << 20), (rng.getrandbits(32), rng.getrandbits(32))):
+        cases.append(year)
+        configs.append(Config(sigma_lo=low, sigma_hi=high))
+    return list(zip(cases, configs))
+
+
+def constants_vectors(rng, count):
+    pairs = []
+    while len(pairs) < count:
+        if rng.random() < 0.2:
+            pairs.extend(edge_quotes(rng))
+        else:
+            pairs.append((random_quote(rng), random_config(rng)))
+    words = []
+    for quote, config in pairs[:count]:
+        c = constants(quote, config)
+        if c is None:
+            outputs = [(0, 1), (0, 1), (quote.put, 1), (quote.steps, 9), (0, 32), (quote.strike, 32),
+                       (quote.tag, 32)] + [(0, 32)] * 6
+        else:
+            outputs = [(1, 1), (c.floored, 1), (c.put, 1), (c.steps, 9), (c.mk, 32), (c.strike, 32),
+                       (c.tag, 32), (c.sqrt_dt, 32), (c.a, 32), (c.disc, 32), (c.s0k, 32), (c.lo, 32),
+                       (c.hi, 32)]
+        words.append(pack([(quote.word(), 256), (config.sigma_lo, 32), (config.sigma_hi, 32)] + outputs))
+    return words
+
+
 # SEARCH STEP
 
 def sign(x):
@@ -311,6 +381,11 @@ def main():
     write_vectors(out / "units_setup.mem", 384, setup_vectors(rng, count(3000)),
                   "ivs_setup: sigma[377:346], sqrt_dt[345:314], a[313:282], disc[281:250], "
                   "s0k[249:218], steps[217:209], put[208], tag[207:192], trial[191:0]")
+    write_vectors(out / "units_constants.mem", 640, constants_vectors(rng, count(3000)),
+                  "ivs_constants: quote[619:364], sigma_lo[363:332], sigma_hi[331:300], in_range[299], "
+                  "floored[298], put[297], steps[296:288], market[287:256], strike[255:224], tag[223:192], "
+                  "sqrt_dt[191:160], a[159:128], disc[127:96], s0k[95:64], lo[63:32], hi[31:0]; "
+                  "out of range, only in_range, put, steps, strike and tag are given")
     write_vectors(out / "units_secant.mem", 448, secant_vectors(rng, count(6000)),
                   "ivs_secant: iteration[438:435], price[434:403], market[402:371], "
                   "tolerance[370:339], lo[338:307], hi[306:275], sigma_a[274:243], price_a[242:211], "

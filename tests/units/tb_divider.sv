@@ -1,7 +1,7 @@
 // Unit testbench of ivs_divider_pipe in the two shapes that the set-up and the secant use.
 module tb_divider;
 
-  localparam string VECTORS = "tests/cases/units_divider.mem";
+  localparam string DEFAULT_VECTORS = "tests/cases/units_divider.mem";
   localparam int WIDTH = 160;
   localparam int MAX_VECTORS = 65536;
   localparam int LATENCY_WIDE = 9;    // stated latency, 32-bit quotient
@@ -18,6 +18,7 @@ module tb_divider;
   logic [15:0] narrow_side;
 
   logic [WIDTH-1:0] vectors [MAX_VECTORS];
+  string vector_file;
   int count;
   int checked = 0;
   int failed = 0;
@@ -48,10 +49,13 @@ module tb_divider;
   // STIMULUS
   // One division a cycle; the vector index travels in the side word.
   initial begin
-    $readmemh(VECTORS, vectors);
+    if (!$value$plusargs("vectors=%s", vector_file)) begin
+      vector_file = DEFAULT_VECTORS;
+    end
+    $readmemh(vector_file, vectors);
     count = int'(vectors[0]);
     if (count < 1 || count >= MAX_VECTORS) begin
-      $fatal(1, "bad vector count %0d in %s", count, VECTORS);
+      $fatal(1, "bad vector count %0d in %s", count, vector_file);
     end
     // The divider has no reset: idle cycles first fill it with known side words.
     repeat (LATENCY_WIDE + 1) @(negedge clk);

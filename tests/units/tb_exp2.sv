@@ -1,7 +1,7 @@
 // Unit testbench of ivs_exp2 against the reference model's vectors.
 module tb_exp2;
 
-  localparam string VECTORS = "tests/cases/units_exp2.mem";
+  localparam string DEFAULT_VECTORS = "tests/cases/units_exp2.mem";
   localparam int WIDTH = 80;
   localparam int MAX_VECTORS = 65536;
   localparam int LATENCY = 6;  // stated latency of ivs_exp2
@@ -14,6 +14,7 @@ module tb_exp2;
   logic signed [11:0]  out_exponent;
 
   logic [WIDTH-1:0] vectors [MAX_VECTORS];
+  string vector_file;
   logic [LATENCY:1] valid_expected = '0;
   int expected_queue [$];
   int count;
@@ -35,10 +36,13 @@ module tb_exp2;
 
   // STIMULUS
   initial begin
-    $readmemh(VECTORS, vectors);
+    if (!$value$plusargs("vectors=%s", vector_file)) begin
+      vector_file = DEFAULT_VECTORS;
+    end
+    $readmemh(vector_file, vectors);
     count = int'(vectors[0]);
     if (count < 1 || count >= MAX_VECTORS) begin
-      $fatal(1, "bad vector count %0d in %s", count, VECTORS);
+      $fatal(1, "bad vector count %0d in %s", count, vector_file);
     end
     repeat (LATENCY + 2) @(posedge clk);
     while (issued < count) begin

@@ -1,7 +1,7 @@
 // Unit testbench of ivs_secant against the reference model's vectors.
 module tb_secant;
 
-  localparam string VECTORS = "tests/cases/units_secant.mem";
+  localparam string DEFAULT_VECTORS = "tests/cases/units_secant.mem";
   localparam int WIDTH = 448;
   localparam int MAX_VECTORS = 16384;
   localparam int LATENCY = 14;  // stated latency of ivs_secant
@@ -31,6 +31,7 @@ module tb_secant;
   logic [TAG_WIDTH-1:0] out_tag;
 
   logic [WIDTH-1:0] vectors [MAX_VECTORS];
+  string vector_file;
   logic [LATENCY:1] valid_expected = '0;
   int expected_queue [$];
   int count;
@@ -75,10 +76,13 @@ module tb_secant;
 
   // STIMULUS
   initial begin
-    $readmemh(VECTORS, vectors);
+    if (!$value$plusargs("vectors=%s", vector_file)) begin
+      vector_file = DEFAULT_VECTORS;
+    end
+    $readmemh(vector_file, vectors);
     count = int'(vectors[0]);
     if (count < 1 || count >= MAX_VECTORS) begin
-      $fatal(1, "bad vector count %0d in %s", count, VECTORS);
+      $fatal(1, "bad vector count %0d in %s", count, vector_file);
     end
     drive_idle();
     repeat (4) @(posedge clk);
