@@ -185,9 +185,11 @@ For a trial volatility sigma (Q4.28) the set-up forms the trial word:
 Lattice
 ~~~~~~~
 
-Node values V and spots S are Q8.24 of the strike. The value 0xFFFFFFFF of a
-spot marks a spot that has saturated, and it stays so through every later
-multiply.
+Node values V and spots S are Q8.24 of the strike. A spot above the format
+saturates at 0xFFFFFFFF. It is not held there: the alternating spot step
+brings a spot near the top of the range back below it at the next level, and
+holding it saturated cost 0.9% of the strike on a 31-step at-the-money call at
+sigma 2.0.
 
 Terminal level (n = N, nodes j = 0..N). The spots come from 16 interleaved
 chains held as mantissa and exponent, so that a chain step never waits on a
@@ -206,7 +208,8 @@ multiplier's latency and a tiny S0 d^N keeps its precision:
    Xj  = mulnorm(X(j - 16), G)  for j >= 16
    S(N, j) = spot(Xj)
 
-where ``spot((m, e))`` is 0xFFFFFFFF for e >= 8, and ``m >> (7 - e)``
+The chain exponents reach about -1,480, so they are held as 12-bit signed
+values. ``spot((m, e))`` is 0xFFFFFFFF for e >= 8, and ``m >> (7 - e)``
 otherwise (zero once the shift reaches 32). S(N, j) is then S0 u^(2j - N) / K.
 
 Induction (levels n = N-1 down to 0, nodes j = 0..n, with k = N - n):
@@ -215,7 +218,7 @@ Induction (levels n = N-1 down to 0, nodes j = 0..n, with k = N - n):
 
    S(n, j) = mulspot(S(n+1, j),   u)    for k odd
    S(n, j) = mulspot(S(n+1, j+1), d)    for k even
-   mulspot(s, f) = s if s == 0xFFFFFFFF else sat32((s * f) >> 29)
+   mulspot(s, f) = sat32((s * f) >> 29)
    cont    = sat32((pu * V(n+1, j+1) + pd * V(n+1, j)) >> 23)
    V(n, j) = max(cont, ex(S(n, j)))
 
@@ -254,7 +257,19 @@ price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
 
 TOLERANCE is the core's copy at the time of the test. The iteration count
 reported is i, the number of pricings, the two bracket ends included. The
-reported price is ``sat32((P * K) >> 24)`` in Q16.16.
+reported price is ``sat32((P * K) >> 24)`` in Q16.16. A RANGE result has the
+floored bit clear.
+
+Accuracy
+~~~~~~~~
+
+The root value lies within 1.0e-4 of the strike of the same American lattice
+in double precision, built from the same quantized inputs. The model's
+accuracy study gives the figures at 31, 127 and 511 steps. At 511 steps the
+rounding of the 511 levels makes the root move by up to about 300 units of
+Q8.24 as sigma moves, so a TOLERANCE below that can end such a quote at
+MAXITER with the market price inside the bracket. This is expected, and the
+reset TOLERANCE (168) is meant for lattices of up to about 255 steps.
 
 Top
 ---
@@ -395,8 +410,11 @@ A level of n + 1 nodes has ceil((n + 1) / LANES) groups, issued in increasing
 node order. Cycle numbers are rising edges of ``core_clk`` counted at the
 slice's ports, and T0 is the edge at which ``trial_valid`` is sampled.
 
+- The trial port takes at most one trial per edge, so two slots never
+  receive trials at the same edge. "In phase" means trials at edges T0 and
+  T0 + 1.
 - A slot's terminal level may issue from T0 + 40 on (SEED = 40, the seed
-  unit's time).
+  unit's time), for each slot on its own.
 - A slot's level n < N may issue its first group from the edge of the last
   group of level n + 1 plus 7 on (P = 7). Its later groups may issue at any
   edge.
@@ -406,7 +424,8 @@ slice's ports, and T0 is the edge at which ``trial_valid`` is sampled.
   any group.
 - After slot s issues group g at edge t, its lane 0 bank on the read side is
   read again at address g + 1 at edge t + 1, whatever issues then. Lane 3
-  takes node 4g + 4 from that read. That bank is idle at t + 1 unless slot s
+  takes node 4g + 4 from that read. The address wraps at the bank depth,
+  which happens only for nodes beyond the level, whose values are not used. That bank is idle at t + 1 unless slot s
   issues group g + 1 there, which reads the same word.
 - ``root_valid`` for the slot is sampled high at the slice's port at the edge
   of its level-0 issue plus 8.

@@ -121,8 +121,6 @@ def exercise(s, put):
 
 
 def mulspot(s, f):
-    if s == SATURATED:
-        return s
     return sat32((s * f) >> 29)
 
 
@@ -163,7 +161,7 @@ def levels(trial):
             child, factor = s[: n + 1], u
         else:
             child, factor = s[1 : n + 2], d
-        s = np.where(child == sat, sat, np.minimum((child * factor) >> shift_spot, sat))
+        s = np.minimum((child * factor) >> shift_spot, sat)
         cont = np.minimum((pu * v[1 : n + 2] + pd * v[: n + 1]) >> shift_value, sat)
         v = np.maximum(cont, _exercise_vector(s, trial.put))
         out.append((v, s))

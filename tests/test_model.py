@@ -258,16 +258,7 @@ ACCURACY_CASES = [
     for put in (0, 1)
     for ratio in (0.8, 1.0, 1.2)
 ]
-# A terminal spot within one factor u below 256 K saturates at the first odd step, and the
-# sticky saturation marker then holds it at 256 K where the even step would bring it back.
-KNOWN_MISSES = {(31, 2.0, 0, 1.0)}
-
-
-@pytest.mark.parametrize("steps, sigma, put, ratio", [
-    pytest.param(*case, marks=pytest.mark.xfail(strict=True, reason="sticky spot saturation"))
-    if case in KNOWN_MISSES else case
-    for case in ACCURACY_CASES
-])
+@pytest.mark.parametrize("steps, sigma, put, ratio", ACCURACY_CASES)
 def test_accuracy_against_double(steps, sigma, put, ratio):
     model, double = accuracy_case(steps, sigma, put, ratio)
     assert abs(model - double) <= ACCURACY_LIMIT
