@@ -414,7 +414,10 @@ slice's ports, and T0 is the edge at which ``trial_valid`` is sampled.
   receive trials at the same edge. "In phase" means trials at edges T0 and
   T0 + 1.
 - A slot's terminal level may issue from T0 + 40 on (SEED = 40, the seed
-  unit's time), for each slot on its own.
+  unit's time), for each slot on its own. Each slot has its own seed unit
+  (one pipelined multiplier), because trials for the two slots can arrive on
+  consecutive edges and one multiplier cannot form 40 products for both in
+  that time.
 - A slot's level n < N may issue its first group from the edge of the last
   group of level n + 1 plus 7 on (P = 7). Its later groups may issue at any
   edge.
