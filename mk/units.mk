@@ -10,10 +10,10 @@ UNITS_FLAGS ?= --binary --timing --assert -Wno-fatal -j $(UNITS_JOBS) --x-assign
 UNITS       ?= exp2 divider setup secant constants
 
 UNITS_RTL_exp2      := rtl/ivs_exp2.sv
-UNITS_RTL_divider   := rtl/ivs_divider_pipe.sv
+UNITS_RTL_divider   := rtl/ivs_divider_bank.sv
 UNITS_RTL_setup     := rtl/ivs_setup.sv rtl/ivs_exp2.sv rtl/ivs_fixed.sv rtl/ivs_multiplier.sv \
-                       rtl/ivs_delay.sv rtl/ivs_divider_pipe.sv
-UNITS_RTL_secant    := rtl/ivs_secant.sv rtl/ivs_multiplier.sv rtl/ivs_divider_pipe.sv
+                       rtl/ivs_delay.sv rtl/ivs_divider_bank.sv
+UNITS_RTL_secant    := rtl/ivs_secant.sv rtl/ivs_multiplier.sv rtl/ivs_divider_bank.sv
 UNITS_RTL_constants := rtl/ivs_constants.sv rtl/ivs_fixed.sv rtl/ivs_multiplier.sv rtl/ivs_divider_seq.sv \
                        rtl/ivs_isqrt_seq.sv
 

@@ -376,7 +376,7 @@ def main():
     write_vectors(out / "units_exp2.mem", 80, exp2_vectors(rng, count(8000)),
                   "ivs_exp2: t[79:44], mantissa[43:12], exponent[11:0]")
     write_vectors(out / "units_divider.mem", 160, divider_vectors(rng, count(4000)),
-                  "ivs_divider_pipe: divisor[151:120], remainder[119:88], dividend[87:56], "
+                  "ivs_divider_bank: divisor[151:120], remainder[119:88], dividend[87:56], "
                   "32-bit quotient[55:24], 24-bit quotient[23:0]")
     write_vectors(out / "units_setup.mem", 384, setup_vectors(rng, count(3000)),
                   "ivs_setup: sigma[377:346], sqrt_dt[345:314], a[313:282], disc[281:250], "

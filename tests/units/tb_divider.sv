@@ -1,4 +1,4 @@
-// Unit testbench of ivs_divider_pipe in the two shapes that the set-up and the secant use.
+// Unit testbench of ivs_divider_bank in the two shapes that the set-up and the secant use.
 module tb_divider;
 
   localparam string DEFAULT_VECTORS = "tests/cases/units_divider.mem";
@@ -8,6 +8,8 @@ module tb_divider;
   localparam int LATENCY_NARROW = 7;  // stated latency, 24-bit quotient
 
   logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        in_valid = 1'b0;
   logic [31:0] in_remainder = '0;
   logic [31:0] in_dividend = '0;
   logic [31:0] in_divisor = '0;
@@ -22,10 +24,13 @@ module tb_divider;
   int count;
   int checked = 0;
   int failed = 0;
-  int cycles = 0;
+  int due_wide [LATENCY_WIDE+1];
+  int due_narrow [LATENCY_NARROW+1];
 
-  ivs_divider_pipe #(.DIVISOR_WIDTH(32), .QUOTIENT_WIDTH(32), .STEPS(4), .SIDE_WIDTH(16)) dut_wide (
+  ivs_divider_bank #(.DIVISOR_WIDTH(32), .QUOTIENT_WIDTH(32), .STEPS(4), .INTERVAL(2), .SIDE_WIDTH(16)) dut_wide (
     .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
     .in_remainder(in_remainder),
     .in_dividend (in_dividend),
     .in_divisor  (in_divisor),
@@ -34,8 +39,10 @@ module tb_divider;
     .out_side    (wide_side)
   );
 
-  ivs_divider_pipe #(.DIVISOR_WIDTH(32), .QUOTIENT_WIDTH(24), .STEPS(4), .SIDE_WIDTH(16)) dut_narrow (
+  ivs_divider_bank #(.DIVISOR_WIDTH(32), .QUOTIENT_WIDTH(24), .STEPS(4), .INTERVAL(2), .SIDE_WIDTH(16)) dut_narrow (
     .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
     .in_remainder(in_remainder),
     .in_dividend (in_dividend[31:8]),
     .in_divisor  (in_divisor),
@@ -46,8 +53,14 @@ module tb_divider;
 
   always #5 clk = ~clk;
 
+  task automatic drive_idle();
+    in_valid = 1'b0;
+    {in_divisor, in_remainder, in_dividend, in_side} = {$urandom(), $urandom(), $urandom(), 16'($urandom())};
+  endtask
+
   // STIMULUS
-  // One division a cycle; the vector index travels in the side word.
+  // A division every second cycle, sometimes further apart, with the vector
+  // index in the side word.
   initial begin
     if (!$value$plusargs("vectors=%s", vector_file)) begin
       vector_file = DEFAULT_VECTORS;
@@ -57,18 +70,21 @@ module tb_divider;
     if (count < 1 || count >= MAX_VECTORS) begin
       $fatal(1, "bad vector count %0d in %s", count, vector_file);
     end
-    // The divider has no reset: idle cycles first fill it with known side words.
-    repeat (LATENCY_WIDE + 1) @(negedge clk);
-    for (int n = 1; n <= count + LATENCY_WIDE; n++) begin
+    drive_idle();
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int n = 1; n <= count; n++) begin
       @(negedge clk);
-      if (n <= count) begin
-        {in_divisor, in_remainder, in_dividend} = vectors[n][151:56];
-        in_side = 16'(n);
-      end else begin
-        in_side = '0;
+      in_valid = 1'b1;
+      {in_divisor, in_remainder, in_dividend} = vectors[n][151:56];
+      in_side = 16'(n);
+      repeat (1 + (($urandom_range(3) == 0) ? $urandom_range(3) : 0)) begin
+        @(negedge clk);
+        drive_idle();
       end
     end
-    @(negedge clk);
+    repeat (LATENCY_WIDE + 2) @(negedge clk);
     $display("tb_divider: %0d passed, %0d failed", checked - failed, failed);
     if (failed != 0 || checked != 2 * count) begin
       $fatal(1, "tb_divider: %0d of %0d results checked, %0d failed", checked, 2 * count, failed);
@@ -78,46 +94,37 @@ module tb_divider;
 
   // CHECK
   always @(posedge clk) begin
-    cycles <= cycles + 1;
-  end
-
-  always @(posedge clk) begin
-    if (cycles > LATENCY_WIDE && wide_side != 0) begin
+    due_wide[1] <= in_valid ? int'(in_side) : 0;
+    due_narrow[1] <= in_valid ? int'(in_side) : 0;
+    for (int s = 2; s <= LATENCY_WIDE; s++) begin
+      due_wide[s] <= due_wide[s-1];
+    end
+    for (int s = 2; s <= LATENCY_NARROW; s++) begin
+      due_narrow[s] <= due_narrow[s-1];
+    end
+    if (due_wide[LATENCY_WIDE] != 0) begin
+      int index;
+      index = due_wide[LATENCY_WIDE];
       checked++;
-      if (wide_quotient !== vectors[wide_side][55:24]) begin
+      if (wide_quotient !== vectors[index][55:24] || wide_side !== 16'(index)) begin
         failed++;
         if (failed <= 10) begin
-          $display("tb_divider: vector %0d 32-bit quotient %h, expected %h", wide_side, wide_quotient,
-                   vectors[wide_side][55:24]);
+          $display("tb_divider: vector %0d 32-bit quotient %h side %0d, expected %h", index, wide_quotient,
+                   wide_side, vectors[index][55:24]);
         end
       end
     end
-    if (cycles > LATENCY_WIDE && narrow_side != 0) begin
+    if (due_narrow[LATENCY_NARROW] != 0) begin
+      int index;
+      index = due_narrow[LATENCY_NARROW];
       checked++;
-      if (narrow_quotient !== vectors[narrow_side][23:0]) begin
+      if (narrow_quotient !== vectors[index][23:0] || narrow_side !== 16'(index)) begin
         failed++;
         if (failed <= 10) begin
-          $display("tb_divider: vector %0d 24-bit quotient %h, expected %h", narrow_side, narrow_quotient,
-                   vectors[narrow_side][23:0]);
+          $display("tb_divider: vector %0d 24-bit quotient %h side %0d, expected %h", index, narrow_quotient,
+                   narrow_side, vectors[index][23:0]);
         end
       end
-    end
-  end
-
-  // LATENCY
-  int issued_at [MAX_VECTORS];
-
-  always @(posedge clk) begin
-    if (in_side != 0) begin
-      issued_at[in_side] <= $time / 10;
-    end
-    if (cycles > LATENCY_WIDE && wide_side != 0 && $time / 10 - issued_at[wide_side] != LATENCY_WIDE) begin
-      failed++;
-      $display("tb_divider: vector %0d took %0d cycles at 32 bits", wide_side, $time / 10 - issued_at[wide_side]);
-    end
-    if (cycles > LATENCY_WIDE && narrow_side != 0 && $time / 10 - issued_at[narrow_side] != LATENCY_NARROW) begin
-      failed++;
-      $display("tb_divider: vector %0d took %0d cycles at 24 bits", narrow_side, $time / 10 - issued_at[narrow_side]);
     end
   end
 
