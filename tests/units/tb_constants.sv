@@ -34,6 +34,9 @@ module tb_constants;
   int count;
   int checked = 0;
   int failed = 0;
+  int dropped = 0;
+  logic vector_failed;
+  logic after_reset = 1'b0;
 
   ivs_constants dut (
     .clk        (clk),
@@ -72,10 +75,10 @@ module tb_constants;
   endfunction
 
   function automatic void fail(int index, string what);
-    failed++;
-    if (failed <= 10) begin
+    if (failed < 10) begin
       $display("tb_constants: vector %0d %s", index, what);
     end
+    vector_failed = 1'b1;
   endfunction
 
   // STIMULUS AND CHECK
@@ -91,8 +94,10 @@ module tb_constants;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+    vector_failed = 1'b0;
     if (busy !== 1'b0 || done !== 1'b0 || in_range !== 1'b0) begin
       fail(0, "busy, done or in_range not low after reset");
+      failed++;
     end
     for (int n = 1; n <= count; n++) begin
       logic [WIDTH-1:0] vector;
@@ -101,11 +106,32 @@ module tb_constants;
       int cycles;
       vector = vectors[n];
       expected = vector[299:0];
-      @(negedge clk);
+      vector_failed = 1'b0;
+      // a start in the first cycle after a reset ends is taken
+      if (!after_reset) begin
+        @(negedge clk);
+      end
+      rst_n = 1'b1;
+      after_reset = 1'b0;
       {in_quote, in_sigma_lo, in_sigma_hi} = vector[619:300];
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
+      // A reset in mid-sequence drops the quote and clears busy, done and
+      // in_range.
+      if (n == count / 2) begin
+        repeat ($urandom_range(5, LATENCY - 5)) @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        if (busy !== 1'b0 || done !== 1'b0 || in_range !== 1'b0) begin
+          fail(n, "busy, done or in_range not low in reset");
+          failed++;
+        end
+        @(negedge clk);
+        after_reset = 1'b1;
+        dropped++;
+        continue;
+      end
       // the bracket is taken at start, so a later change must not matter
       {in_sigma_lo, in_sigma_hi} = {$urandom(), $urandom()};
       cycles = 1;
@@ -136,10 +162,12 @@ module tb_constants;
           fail(n, "outputs, done or busy moved before the next start");
         end
       end
+      failed += int'(vector_failed);
     end
     $display("tb_constants: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || checked != count) begin
-      $fatal(1, "tb_constants: %0d of %0d vectors checked, %0d failed", checked, count, failed);
+    if (failed != 0 || checked + dropped != count || dropped == 0) begin
+      $fatal(1, "tb_constants: %0d of %0d vectors checked, %0d lost in reset, %0d failed", checked, count,
+             dropped, failed);
     end
     $finish;
   end

@@ -24,6 +24,7 @@ module tb_divider;
   int count;
   int checked = 0;
   int failed = 0;
+  int dropped = 0;
   int due_wide [LATENCY_WIDE+1];
   int due_narrow [LATENCY_NARROW+1];
 
@@ -76,6 +77,16 @@ module tb_divider;
     rst_n = 1'b1;
     for (int n = 1; n <= count; n++) begin
       @(negedge clk);
+      if (n == count / 2) begin
+        // a reset in mid-traffic, then a division in the first cycle after it
+        repeat ($urandom_range(1, 6)) begin
+          drive_idle();
+          @(negedge clk);
+        end
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+      end
       in_valid = 1'b1;
       {in_divisor, in_remainder, in_dividend} = vectors[n][151:56];
       in_side = 16'(n);
@@ -86,8 +97,9 @@ module tb_divider;
     end
     repeat (LATENCY_WIDE + 2) @(negedge clk);
     $display("tb_divider: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || checked != 2 * count) begin
-      $fatal(1, "tb_divider: %0d of %0d results checked, %0d failed", checked, 2 * count, failed);
+    if (failed != 0 || checked + dropped != 2 * count || dropped == 0) begin
+      $fatal(1, "tb_divider: %0d of %0d results checked, %0d lost in reset, %0d failed", checked, 2 * count,
+             dropped, failed);
     end
     $finish;
   end
@@ -102,7 +114,17 @@ module tb_divider;
     for (int s = 2; s <= LATENCY_NARROW; s++) begin
       due_narrow[s] <= due_narrow[s-1];
     end
-    if (due_wide[LATENCY_WIDE] != 0) begin
+    if (!rst_n) begin
+      for (int s = 1; s <= LATENCY_WIDE; s++) begin
+        dropped += int'(due_wide[s] != 0);
+        due_wide[s] <= 0;
+      end
+      for (int s = 1; s <= LATENCY_NARROW; s++) begin
+        dropped += int'(due_narrow[s] != 0);
+        due_narrow[s] <= 0;
+      end
+    end
+    if (rst_n && due_wide[LATENCY_WIDE] != 0) begin
       int index;
       index = due_wide[LATENCY_WIDE];
       checked++;
@@ -114,7 +136,7 @@ module tb_divider;
         end
       end
     end
-    if (due_narrow[LATENCY_NARROW] != 0) begin
+    if (rst_n && due_narrow[LATENCY_NARROW] != 0) begin
       int index;
       index = due_narrow[LATENCY_NARROW];
       checked++;

@@ -38,6 +38,7 @@ module tb_secant;
   int issued = 0;
   int checked = 0;
   int failed = 0;
+  int dropped = 0;
 
   ivs_secant #(.TAG_WIDTH(TAG_WIDTH)) dut (
     .clk             (clk),
@@ -74,6 +75,16 @@ module tb_secant;
     in_tag = TAG_WIDTH'($urandom());
   endtask
 
+  task automatic issue();
+    logic [WIDTH-1:0] vector;
+    vector = vectors[issued + 1];
+    in_valid = 1'b1;
+    {in_iteration, in_price, in_market, in_tolerance, in_lo, in_hi, in_sigma_a, in_price_a,
+     in_sigma_b, in_tag} = vector[438:163];
+    expected_queue.push_back(issued + 1);
+    issued++;
+  endtask
+
   // STIMULUS
   initial begin
     if (!$value$plusargs("vectors=%s", vector_file)) begin
@@ -89,24 +100,30 @@ module tb_secant;
     @(negedge clk);
     rst_n = 1'b1;
     while (issued < count) begin
-      logic [WIDTH-1:0] vector;
-      vector = vectors[issued + 1];
       @(negedge clk);
-      in_valid = 1'b1;
-      {in_iteration, in_price, in_market, in_tolerance, in_lo, in_hi, in_sigma_a, in_price_a,
-       in_sigma_b, in_tag} = vector[438:163];
-      expected_queue.push_back(issued + 1);
-      issued++;
+      issue();
       // at least one idle cycle between steps, sometimes more
       repeat (1 + (($urandom_range(3) == 0) ? $urandom_range(4) : 0)) begin
+        @(negedge clk);
+        drive_idle();
+      end
+      // A reset in mid-traffic loses the steps in flight, and a step in the
+      // first cycle after the reset ends is taken.
+      if (issued == count / 2) begin
+        repeat ($urandom_range(0, LATENCY - 4)) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        issue();
         @(negedge clk);
         drive_idle();
       end
     end
     repeat (LATENCY + 4) @(posedge clk);
     $display("tb_secant: %0d passed, %0d failed", checked - failed, failed);
-    if (failed != 0 || checked != count) begin
-      $fatal(1, "tb_secant: %0d of %0d vectors checked, %0d failed", checked, count, failed);
+    if (failed != 0 || checked + dropped != count || dropped == 0) begin
+      $fatal(1, "tb_secant: %0d of %0d vectors checked, %0d lost in reset, %0d failed", checked, count, dropped,
+             failed);
     end
     $finish;
   end
@@ -114,6 +131,10 @@ module tb_secant;
   // CHECK
   always @(posedge clk) begin
     valid_expected <= rst_n ? {valid_expected[LATENCY-1:1], in_valid} : '0;
+    if (!rst_n) begin
+      dropped += expected_queue.size();
+      expected_queue.delete();
+    end
     if (rst_n && out_valid !== valid_expected[LATENCY]) begin
       failed++;
       $display("tb_secant: out_valid %b, expected %b at %0t", out_valid, valid_expected[LATENCY], $time);
