@@ -10,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
 from model.arith import exp2  # noqa: E402
-from model.lattice import root, setup  # noqa: E402
+from model.lattice import factors, root, setup  # noqa: E402
 from model.search import CONVERGED, MAXITER, OUTSIDE, solve  # noqa: E402
 from model.quote import Config, Constants, Quote, T_MAX, T_MIN, R_MAX, constants  # noqa: E402
 
@@ -140,11 +140,30 @@ def below_floor(rng):
             return c, sigma
 
 
+def probability_edge(rng):
+    """Constants whose growth puts num at den - 1, den or den + 1, where p is
+    the largest quotient or clamped."""
+    while True:
+        probe = Constants(sqrt_dt=rng.randrange(1 << 20, 1 << 31), a=1 << 30, disc=1 << 30,
+                          s0k=rng.randrange(1 << 20, (1 << 28) + 1), mk=0, lo=0, hi=0, floored=0,
+                          strike=1 << 16, steps=rng.randrange(1, 512), put=rng.randrange(2), tag=0)
+        sigma = rng.randrange(1, 1 << 28)
+        x = (sigma * probe.sqrt_dt) >> 28
+        if not (1 << 10) <= x <= (1 << 29):
+            continue
+        _, u, _, _ = factors(probe, sigma)
+        growth = 2 * (u + rng.choice([-1, 0, 1])) + rng.randrange(2)
+        c = Constants(sqrt_dt=probe.sqrt_dt, a=growth, disc=(1 << 60) // growth, s0k=probe.s0k, mk=0,
+                      lo=0, hi=0, floored=0, strike=1 << 16, steps=probe.steps, put=probe.put, tag=0)
+        return c, sigma
+
+
 def setup_vectors(rng, count):
     words = []
     cases = [(c, rng.choice([c.lo, c.hi, rng.randrange(c.lo, c.hi + 1), rng.randrange(c.lo, c.hi + 1)]))
-             for _, _, c in quotes_in_range(rng, count - count // 10)]
+             for _, _, c in quotes_in_range(rng, count - count // 5)]
     cases += [below_floor(rng) for _ in range(count // 10)]
+    cases += [probability_edge(rng) for _ in range(count // 5 - count // 10)]
     rng.shuffle(cases)
     for c, sigma in cases:
         trial = setup(c, sigma)
@@ -352,10 +371,35 @@ def random_step_inputs(rng):
     return (i, price, market, tolerance, lo, hi, sigma_a, price_a, sigma_b)
 
 
+def step_limit_inputs(rng):
+    """A step whose |num| lies at |den| 2^32, just below it or just above it."""
+    while True:
+        i = rng.randrange(3, 12)
+        price = rng.randrange(1 << 31, (1 << 32) - (1 << 16))
+        den = rng.randrange(1, 1 << 16)
+        price_a = price + rng.choice([-den, den])
+        diff = rng.choice([-1, 1]) * rng.randrange(1 << 12, 1 << 31)
+        market = price - diff
+        if rng.random() < 0.5:
+            spread = -(-(den << 32) // abs(diff)) + rng.choice([0, 0, 1, rng.randrange(1 << 8)])
+        else:
+            spread = ((den << 32) - 1) // abs(diff) - rng.choice([0, 0, 1])
+        sigma_b = rng.randrange(0, 1 << 32)
+        sigma_a = sigma_b + rng.choice([-spread, spread])
+        if 0 < spread and 0 <= sigma_a < 1 << 32 and 0 <= market < 1 << 32:
+            lo = rng.randrange(0, sigma_b + 1)
+            hi = rng.randrange(sigma_b, 1 << 32)
+            if lo < hi:
+                return (i, price, market, 0, lo, hi, sigma_a, price_a, sigma_b)
+
+
 def secant_vectors(rng, count):
     words = trajectory_vectors(rng, count // 2)
-    while len(words) < count:
+    while len(words) < count - count // 10:
         inputs = random_step_inputs(rng)
+        words.append(secant_word(rng, inputs, search_step(*inputs)))
+    while len(words) < count:
+        inputs = step_limit_inputs(rng)
         words.append(secant_word(rng, inputs, search_step(*inputs)))
     return words
 
