@@ -219,6 +219,12 @@ def edge_quotes(rng):
                       (1 << 20, 1 << 20), ((1 << 20) + 1, 1 << 20), (rng.getrandbits(32), rng.getrandbits(32))):
         cases.append(year)
         configs.append(Config(sigma_lo=low, sigma_hi=high))
+    # SIGMA_LO at the volatility floor, and one either side of it
+    probe = constants(quote, Config(sigma_lo=0, sigma_hi=config.sigma_hi))
+    if probe is not None and probe.lo > 0:
+        for low in (probe.lo - 1, probe.lo, probe.lo + 1):
+            cases.append(quote)
+            configs.append(Config(sigma_lo=low, sigma_hi=config.sigma_hi))
     return list(zip(cases, configs))
 
 
