@@ -361,11 +361,13 @@ def random_step_inputs(rng):
     market = rng.getrandbits(32) if rng.random() < 0.3 else rng.randrange(1 << 20, 1 << 28)
     spread = rng.choice([1 << 4, 1 << 12, 1 << 20, 1 << 32])
     price = max(0, min(market + rng.randrange(-spread, spread), (1 << 32) - 1))
-    kind = rng.randrange(6)
+    kind = rng.randrange(7)
     if kind == 0:
         price_a = price                                          # equal prices
     elif kind == 1:
         price_a = max(0, min(price + rng.choice([-1, 1]), (1 << 32) - 1))   # step of 2^32 or more
+    elif kind == 2:
+        price_a = market                                         # lower bracket end at the market
     else:
         price_a = max(0, min(market + rng.randrange(-spread, spread), (1 << 32) - 1))
     sigma_b = rng.randrange(lo, hi + 1)
