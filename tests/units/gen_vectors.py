@@ -133,7 +133,7 @@ def below_floor(rng):
     while True:
         growth = rng.randrange(int(0.78 * (1 << 30)), int(1.28 * (1 << 30)))
         c = Constants(sqrt_dt=rng.randrange(1 << 20, 1 << 31), a=growth, disc=(1 << 60) // growth,
-                      s0k=rng.randrange(1 << 20, (1 << 28) + 1), mk=0, lo=0, hi=0, floored=0,
+                      s0k=any_spot(rng), mk=0, lo=0, hi=0, floored=0,
                       strike=1 << 16, steps=rng.randrange(1, 512), put=rng.randrange(2), tag=0)
         sigma = rng.randrange(1, 1 << 20)
         if (sigma * c.sqrt_dt) >> 28 >= 1 << 10:
@@ -158,12 +158,34 @@ def probability_edge(rng):
         return c, sigma
 
 
+def discount_edge(rng):
+    """Constants where (2^24 - p) disc is one short of a multiple of 2^31, so
+    that pd sits just below a step of its floor."""
+    while True:
+        c, sigma = probability_edge(rng)
+        _, u, d, _ = factors(c, sigma)
+        den = u - d
+        p = rng.randrange(1, 1 << 23) * 2 + 1
+        num = -(-(p * den) // (1 << 24))
+        if num >= den or ((num << 24) // den) != p or num + d >= 1 << 31:
+            continue
+        disc = -pow((1 << 24) - p, -1, 1 << 31) % (1 << 31)
+        return Constants(sqrt_dt=c.sqrt_dt, a=2 * (num + d) + rng.randrange(2), disc=disc, s0k=c.s0k, mk=0,
+                         lo=0, hi=0, floored=0, strike=c.strike, steps=c.steps, put=c.put, tag=0), sigma
+
+
+def any_spot(rng):
+    """S/K over the whole 32-bit field, so the start spot's bit length runs from 32 to 64."""
+    return rng.choice([1, 2, 3, rng.randrange(1, 1 << 8), (1 << 32) - 1, rng.randrange(1, 1 << 32)])
+
+
 def setup_vectors(rng, count):
     words = []
     cases = [(c, rng.choice([c.lo, c.hi, rng.randrange(c.lo, c.hi + 1), rng.randrange(c.lo, c.hi + 1)]))
              for _, _, c in quotes_in_range(rng, count - count // 5)]
     cases += [below_floor(rng) for _ in range(count // 10)]
-    cases += [probability_edge(rng) for _ in range(count // 5 - count // 10)]
+    cases += [probability_edge(rng) for _ in range(count // 20)]
+    cases += [discount_edge(rng) for _ in range(count // 20)]
     rng.shuffle(cases)
     for c, sigma in cases:
         trial = setup(c, sigma)
