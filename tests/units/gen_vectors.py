@@ -6,10 +6,12 @@ import random
 import sys
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.arith import exp2  # noqa: E402
+from model.arith import C3, C4, EXP_TABLE, LN2, LOG2E, exp2  # noqa: E402
 from model.lattice import factors, root, setup  # noqa: E402
 from model.search import CONVERGED, MAXITER, OUTSIDE, solve  # noqa: E402
 from model.quote import Config, Constants, Quote, T_MAX, T_MIN, R_MAX, constants  # noqa: E402
@@ -56,9 +58,54 @@ def exp2_arguments(rng, count):
     return args
 
 
-def exp2_vectors(rng, count):
+def rare_fractions():
+    """Low and high fractions at which a unit step in C3, C4 or the 1/2 of the
+    polynomial would change the mantissa, as (fl, fh) pairs for each change.
+    Only about 1,400 of the 2^20 low fractions are among them, so random
+    arguments seldom meet them. This copy of the polynomial only picks
+    arguments; the model gives every expected value."""
+    fl = np.arange(1 << 20, dtype=np.uint64)
+
+    def z4(c3=C3, c4=C4, half=1 << 31):
+        g = (fl * np.uint64(LN2)) >> np.uint64(24)
+        y = np.uint64(c3) + ((g * np.uint64(c4)) >> np.uint64(32))
+        y = np.uint64(half) + ((g * y) >> np.uint64(32))
+        y = np.uint64(1 << 32) + ((g * y) >> np.uint64(32))
+        return (g * y) >> np.uint64(32)
+
+    def mantissa(z, fh):
+        scale = np.uint64(EXP_TABLE[fh])
+        return scale + ((scale * z) >> np.uint64(32))
+
+    nominal = z4()
+    found = {}
+    for name, change in (("c3", dict(c3=C3 + 1)), ("c3", dict(c3=C3 - 1)), ("c4", dict(c4=C4 + 1)),
+                         ("c4", dict(c4=C4 - 1)), ("half", dict(half=(1 << 31) + 1)),
+                         ("half", dict(half=(1 << 31) - 1))):
+        other = z4(**change)
+        for fh in range(16):
+            for f in np.nonzero(mantissa(other, fh) != mantissa(nominal, fh))[0]:
+                found.setdefault(name, set()).add((int(f), fh))
+    return found
+
+
+def spread_pairs(rng, rare):
+    """Every pair of the C3 and C4 sets, and one pair for each low fraction of
+    the larger 1/2 set."""
+    pairs = sorted(rare["c3"] | rare["c4"])
+    by_fraction = {}
+    for fl, fh in sorted(rare["half"]):
+        by_fraction.setdefault(fl, []).append(fh)
+    pairs += [(fl, rng.choice(fhs)) for fl, fhs in sorted(by_fraction.items())]
+    return pairs
+
+
+def exp2_vectors(rng, count, rare):
     words = []
-    for t in exp2_arguments(rng, count):
+    arguments = exp2_arguments(rng, count)
+    for fl, fh in spread_pairs(rng, rare):
+        arguments.append((rng.randrange(-2048, 2048) << 24) | (fh << 20) | fl)
+    for t in arguments:
         m, e = exp2(t)
         words.append(pack([(t, 36), (m, 32), (e, 12)]))
     return words
@@ -250,8 +297,28 @@ def edge_quotes(rng):
     return list(zip(cases, configs))
 
 
-def constants_vectors(rng, count):
+def power_quotes(rng, rare):
+    """One-year, one-step quotes whose growth or discount exponent falls on a
+    rare fraction. With T = 2^24 and N = 1, t_a = floor(r log2(e) / 2^30)."""
     pairs = []
+    for fl, fh in spread_pairs(rng, rare):
+        for side in rng.sample((1, -1), 2):
+            t_a = side * ((fh << 20) + fl - (0 if fh < 8 else 1 << 24))
+            r = -(-(t_a << 30) // LOG2E)
+            if (r * LOG2E) >> 30 == t_a and abs(r) <= R_MAX:
+                break
+        else:
+            continue
+        strike = rng.randrange(1 << 16, 1 << 24)
+        quote = Quote(spot=strike, strike=strike, expiry=1 << 24, rate=r, market=strike, steps=1,
+                      put=rng.randrange(2), tag=rng.getrandbits(32))
+        pairs.append((quote, Config()))
+    return pairs
+
+
+def constants_vectors(rng, count, rare):
+    pairs = power_quotes(rng, rare)
+    count += len(pairs)
     while len(pairs) < count:
         if rng.random() < 0.2:
             pairs.extend(edge_quotes(rng))
@@ -447,7 +514,8 @@ def main():
         return max(1, int(n * args.scale))
 
     rng = random.Random(args.seed)
-    write_vectors(out / "units_exp2.mem", 80, exp2_vectors(rng, count(8000)),
+    rare = rare_fractions()
+    write_vectors(out / "units_exp2.mem", 80, exp2_vectors(rng, count(8000), rare),
                   "ivs_exp2: t[79:44], mantissa[43:12], exponent[11:0]")
     write_vectors(out / "units_divider.mem", 160, divider_vectors(rng, count(4000)),
                   "ivs_divider_bank: divisor[151:120], remainder[119:88], dividend[87:56], "
@@ -455,7 +523,7 @@ def main():
     write_vectors(out / "units_setup.mem", 384, setup_vectors(rng, count(3000)),
                   "ivs_setup: sigma[377:346], sqrt_dt[345:314], a[313:282], disc[281:250], "
                   "s0k[249:218], steps[217:209], put[208], tag[207:192], trial[191:0]")
-    write_vectors(out / "units_constants.mem", 640, constants_vectors(rng, count(3000)),
+    write_vectors(out / "units_constants.mem", 640, constants_vectors(rng, count(3000), rare),
                   "ivs_constants: quote[619:364], sigma_lo[363:332], sigma_hi[331:300], in_range[299], "
                   "floored[298], put[297], steps[296:288], market[287:256], strike[255:224], tag[223:192], "
                   "sqrt_dt[191:160], a[159:128], disc[127:96], s0k[95:64], lo[63:32], hi[31:0]; "
