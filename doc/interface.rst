@@ -63,9 +63,10 @@ Quote ingress
 
 ``quote_ready`` is low while the core is in reset, until the configuration
 has arrived after the core reset ends, while the constants of the previous
-quote are being formed, and while all 256 contexts are in use. A quote can
-be accepted at most once every 200 cycles, which is far above the rate that
-eight slots retire. ``quote_valid`` may be withdrawn at any time before it is
+quote are being formed (at most 200 cycles), and while all 256 contexts are
+in use. A context is freed when its quote's result enters the result queue,
+so up to 256 quotes hold contexts while finished results wait in the queue
+and at the port. ``quote_valid`` may be withdrawn at any time before it is
 taken.
 
 .. list-table:: Quote word
@@ -208,7 +209,9 @@ APB
        write to a read-only register
 
 An access has no wait state unless the APB domain is in reset, in which case
-it is held until the reset ends and then completes against the reset values.
+it is held until the reset ends and then completes: a read returns the reset
+value, and a write takes effect. STATUS bit 0 is set from a write of a
+configuration register until the core holds the written values.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -273,8 +276,9 @@ it is held until the reset ends and then completes against the reset values.
 The counters wrap at 2^32. The five counters cross to the APB domain together
 as one snapshot, so that CYCLES and PRICINGS read in one snapshot belong to
 the same cycle. A snapshot is at most 40 APB cycles old. The counter
-registers read 0 while the core is in reset, and keep their last snapshot
-while the core's reset passes, until the first snapshot after it arrives.
+registers keep their last snapshot while the core is in reset, and follow the
+cleared counters from the first snapshot after it ends. An APB reset clears
+them until the next snapshot arrives.
 
 Feedback latency is counted from the cycle in which a slice drives
 ``root_valid`` to the cycle in which that slot's next ``trial_valid`` reaches
