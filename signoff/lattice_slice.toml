@@ -23,3 +23,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# Port budgets of the registered boundary: the top takes 60% of the period
+# and the slice 40% (Slice port budgets, in the documents).
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "trial_*"
+modes = ["func"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = "root_*"
+modes = ["func"]
+output_pct = [0, 60]
