@@ -7,10 +7,11 @@ TOP         := ivs_engine
 SLICE_RTL_FILES := rtl/lattice_slice.sv $(wildcard rtl/slice_*.sv) rtl/node_bank.sv $(wildcard rtl/cell_*.sv)
 TOP_RTL_FILES   := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
 FLOW_COMMON := $(wildcard flow/common/*.tcl)
-SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef $(BUILD)/$(SLICE)/views/$(SLICE).lib
+SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef \
+               $(foreach role,slow fast typical,$(BUILD)/$(SLICE)/views/$(SLICE)_$(role).lib)
 
 .PHONY: kit synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
-        place-slice place-top views-slice flow-ci check-floorplan check-withdrawn check-vt early
+        place-slice place-top clock-slice clock-top route-slice route-top views-slice flow-ci check-floorplan check-withdrawn check-vt check-slack check-drc early
 
 # KIT
 # Run-time copy of the kit's macro views without the withdrawn 256x64 shape.
@@ -48,32 +49,77 @@ $(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb flow/%/place.tcl
 	$(call layout,$*,place)
 	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/place.txt
 
-# The top places the slices by the views of the placed slice.
-$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/place.odb flow/$(SLICE)/views.tcl
-	$(call layout,$(SLICE),views)
+clock-slice: $(BUILD)/$(SLICE)/clock.odb
+clock-top: $(BUILD)/$(TOP)/clock.odb
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb flow/%/clock.tcl
+	$(call layout,$*,clock)
+	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/clock.txt
+
+route-slice: $(BUILD)/$(SLICE)/route.odb
+route-top: $(BUILD)/$(TOP)/route.odb
+
+$(BUILD)/%/route.odb: $(BUILD)/%/clock.odb flow/%/route.tcl
+	$(call layout,$*,route)
+	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/route.txt
+
+# The top places the slices by the views of the placed slice, one session for
+# each corner.
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/place.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
+	$(call layout,$(SLICE),views,SS)
+	$(call layout,$(SLICE),views,FF)
+	$(call layout,$(SLICE),views,TT)
 
 $(BUILD)/$(TOP)/floorplan.odb: $(SLICE_VIEWS) flow/$(TOP)/south_pins.txt
 
 # CHECKS
+# The last stage that CI reaches at every level.
+SLACK_STAGE ?= route
+
 check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR)/macros.tsv \
-	  $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/synth.v $(BUILD)/$(level)/place.def)
+	  $(foreach level,$(SLICE) $(TOP),$(foreach file,synth.v place.def $(SLACK_STAGE).def,$(BUILD)/$(level)/$(file)))
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/$(SLICE)/place.def --top $(BUILD)/$(TOP)/place.def
 
 check-vt:
-	$(PYTHON) scripts/check_vt.py $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/place.def)
+	$(PYTHON) scripts/check_vt.py $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/$(SLACK_STAGE).def)
 
-# Sign-off's early check of constraints and taps on each placed level.
+# The router's own check after detailed routing: its report must exist and
+# list no violation.
+check-drc:
+	@for level in $(SLICE) $(TOP); do \
+	  report=$(BUILD)/$$level/reports/route_drc.rpt; \
+	  if [ ! -f $$report ]; then echo "FAIL $$level: no router check"; exit 1; fi; \
+	  count=$$(grep -c 'violation type' $$report); \
+	  echo "$$level: $$count router violations"; \
+	  test $$count -eq 0 || exit 1; \
+	done
+
+# Setup slack at SS after the last stage that CI runs, read from each level's
+# report. A level with negative slack fails unless signoff/pending lists its
+# slack.
+check-slack:
+	@for level in $(SLICE) $(TOP); do \
+	  slack=$$(awk '/^worst slack max/ { print $$4 }' $(BUILD)/$$level/reports/$(SLACK_STAGE).txt); \
+	  if [ -z "$$slack" ]; then echo "FAIL $$level: no setup slack after $(SLACK_STAGE)"; exit 1; fi; \
+	  echo "$$level: setup slack $$slack ps after $(SLACK_STAGE)"; \
+	  if awk "BEGIN { exit !($$slack < 0) }" && ! grep -qs "^$$level:slack" signoff/pending; then exit 1; fi; \
+	done
+
+# Sign-off's early check of constraints and taps on each placed level, by the
+# configurations in EARLY_CONFIGS.
+EARLY_CONFIGS ?= signoff
 early:
-	signoff run signoff/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/place.def
+	signoff run $(EARLY_CONFIGS)/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def
+	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def
 
 # CI FLOW
-# The whole flow at full size, as far as each level goes so far.
+# The whole flow at full size, as far as each level goes so far: both levels
+# now reach detailed routing.
 flow-ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place-slice place-top && \
-	$(MAKE) --no-print-directory check-withdrawn check-floorplan check-vt early; \
+	$(MAKE) --no-print-directory route-slice route-top && \
+	$(MAKE) -k --no-print-directory check-withdrawn check-floorplan check-vt check-slack check-drc early; \
 	status=$$?; echo "flow-ci: $$(( $$(date +%s) - start )) s"; exit $$status
