@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is one flow run at full size. Slack is setup at SS (5% derates, 28 ps
+of uncertainty, scan flops and clock gates in), from estimated wires after
+placement and the clock tree and from extracted ones after routing; the
+clocks are ideal after placement. Hold is at SS only. Overflow counts gcell
+edges over the global router's adjusted capacity (25% held back), all of which
+still had free tracks unless the row says otherwise. DRC is the router's own
+check after detailed routing. Area is that of the standard cells and taps in
+the level's own region. Records of the runs that decided something are beside
+this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Commit
+   * - slice synthesis, Vt trials
+     - lattice_slice
+     - synthesis
+     - (estimate) 0, +4, +2
+     -
+     -
+     -
+     -
+     -
+     - work tree, see 2026-12-21-vt-share
+   * - first top placement
+     - ivs_engine
+     - placement
+     - -191.5
+     - -484,547
+     - +23.6 (ideal)
+     -
+     -
+     -
+     - work tree before 5b621c4, see 2026-12-21-first-placement
+   * - scan constraints mended
+     - ivs_engine
+     - placement
+     - +26.8
+     - 0
+     -
+     -
+     -
+     - 15,869
+     - work tree before 5b621c4, see 2026-12-21-outline
+   * - column 79.5 um, channel rows cut
+     - ivs_engine
+     - placement
+     - +22.7
+     - 0
+     - +11.2 (ideal)
+     -
+     -
+     - 15,179
+     - 5b621c4
+   * - first slice route
+     - lattice_slice
+     - detailed route
+     - +19.1
+     - 0
+     - +14.1
+     - 1 edge
+     - 14
+     -
+     - work tree after 4e25841, see 2026-12-21-router-spacing
+   * - first top route
+     - ivs_engine
+     - detailed route
+     - +9.4
+     - 0
+     -
+     -
+     - 3
+     -
+     - work tree after 4e25841, see 2026-12-21-router-spacing
+   * - CI flow from a clean build
+     - lattice_slice
+     - detailed route
+     - place +47.6, tree +27.7, route +21.0
+     - 0
+     - +17.2
+     - 11 edges after placement, 1 after the tree
+     - 0
+     - 7,278
+     - bb99c33
+   * - CI flow from a clean build
+     - ivs_engine
+     - detailed route
+     - place +45.7, tree +28.3, route +11.6
+     - 0
+     - +8.6
+     - 4,929 edges after placement, 1 over its free tracks after the tree
+     - 0
+     - 15,059
+     - bb99c33
+
+The CI run synthesized 44,927 cells in the slice and 85,203 at the top. It
+placed both levels at 62.6% and 63.2% of their regions, with SLVT at 16.1% and
+21.0% of the routed cells. Not run in it: hold at FF, the slices' views from a
+routed slice (the top used those of the placed slice), and sign-off's own
+extraction and timing.
