@@ -63,9 +63,9 @@ $(BUILD)/%/route.odb: $(BUILD)/%/clock.odb flow/%/route.tcl
 	$(call layout,$*,route)
 	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/route.txt
 
-# The top places the slices by the views of the placed slice, one session for
-# each corner.
-$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/place.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
+# The top places the slices by the views of the slice behind its clock tree,
+# one session for each corner.
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/clock.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
 	$(call layout,$(SLICE),views,SS)
 	$(call layout,$(SLICE),views,FF)
 	$(call layout,$(SLICE),views,TT)

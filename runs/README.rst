@@ -105,7 +105,20 @@ this file.
      - 15,059
      - bb99c33
 
-The CI run synthesized 44,927 cells in the slice and 85,203 at the top. It
+   * - slice views behind its clock tree
+     - ivs_engine
+     - detailed route
+     - place +52.7, tree +18.4, route +7.1
+     - 0
+     - +15.2
+     -
+     - 0
+     - 15,126
+     - work tree after 4c9b046, see 2026-12-21-slice-views
+
+The CI run took 1,610 s from a clean build, early checks included (with the
+port entries that the sign-off configurations still lack, see
+2026-12-21-slice-views). It synthesized 44,927 cells in the slice and 85,203 at the top. It
 placed both levels at 62.6% and 63.2% of their regions, with SLVT at 16.1% and
 21.0% of the routed cells. Not run in it: hold at FF, the slices' views from a
 routed slice (the top used those of the placed slice), and sign-off's own
