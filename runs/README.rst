@@ -104,7 +104,6 @@ this file.
      - 0
      - 15,059
      - bb99c33
-
    * - slice views behind its clock tree
      - ivs_engine
      - detailed route
@@ -118,8 +117,8 @@ this file.
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
-2026-12-21-slice-views). It synthesized 44,927 cells in the slice and 85,203 at the top. It
-placed both levels at 62.6% and 63.2% of their regions, with SLVT at 16.1% and
+2026-12-21-slice-views). It synthesized 44,927 cells in the slice and 85,203
+at the top, and placed both levels at 62.6% and 63.2% of their regions, with SLVT at 16.1% and
 21.0% of the routed cells. Not run in it: hold at FF, the slices' views from a
 routed slice (the top used those of the placed slice), and sign-off's own
 extraction and timing.
