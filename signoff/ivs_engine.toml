@@ -40,3 +40,41 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and pass through two-flop synchronizers"
+
+# Test ports and the shift mode, which the locked budgets leave open. The scan
+# ports take a tenth of the period in the functional mode, since a chain's
+# ends can lie anywhere on the die, and half the test clock in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "quote_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_pct = [0, 50]

@@ -31,13 +31,5 @@ name = "*"
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-[[timing.port]]
-name = "trial_*"
-modes = ["func"]
 input_pct = [0, 60]
-
-[[timing.port]]
-name = "root_*"
-modes = ["func"]
 output_pct = [0, 60]
