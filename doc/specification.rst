@@ -453,3 +453,121 @@ Each lane has two 32x24 multiplies and an add (continuation), a 32x32 multiply
 so it runs one cycle behind the others. The node read is one cycle: the
 address is at the bank's pins at edge t, and at edge t + 1 the lane's read
 register holds the selected word.
+
+Floorplan
+---------
+
+The outline was set from the first synthesis at full size, as the plan
+foresees, and is fixed at RTL freeze. Utilization is the area of standard
+cells and taps over the core less macros, measured on the placed design by
+``make check-floorplan``, and the target is 63% in a slice and in the top's
+own region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - die
+     - 464.9 x 232.5 (108,089 um2), 2:1
+     - core inset 2.16 um
+   * - slice, four in a row along the north edge
+     - 88.506 x 200.07
+     - 16 banks in two columns of eight along the west and east edges, pins
+       facing inward; lanes in a ring between them
+   * - plain channels between slices 0 and 1, 2 and 3
+     - 11.96 wide
+     - wires only, no rows
+   * - centre column between slices 1 and 2
+     - 76.5 wide
+     - the four context memories (2 x 2) at its head, the feedback
+       pipeline, secant, set-up and scheduler
+   * - south band
+     - 28.1 high
+     - ingress, egress and port staging along the south pins
+   * - west strip beside ``u_slice0``
+     - 6 wide
+     - APB and scan wires from the west pins to the band
+
+The slices are taller and narrower than first planned because each holds
+only about 45,000 cells. Their banks fix the height (eight macros of 21.6 um
+with 2.16 um between them), and the width gives 62.6% of the free area. With
+the slices fixed, a wider centre column enlarges both the column and the south
+band, by about 466 um2 of free area a micron, and 76.5 um gives the top's
+region 63.2%. ``u_slice2`` and ``u_slice3`` are mirrored (MY), so every slice
+has its trial and root pins on the corner of its south edge nearest the
+column.
+
+Pins
+~~~~
+
+The quote stream, the result stream, the clocks and the core reset are on the
+south edge in the order of ``flow/ivs_engine/south_pins.txt``, which is the
+quote-staging neighbour's order: the quote stream on the west half, the clocks
+and the core reset under the centre of the column, and the result stream on
+the east half. APB, ``apb_rst_n`` and scan are on the west edge.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Slices route on M1 to M6 and bring VDD and VSS out on M6. The top routes on M1
+to M7 and crosses the slices on M7. M8 and M9 carry power only and are fed at
+the bump sites, one VDD and one VSS site in every 50 um by 50 um tile. The 3%
+static drop is shared as 2.0% for the top grid and 1.0% within a slice. The
+top's IR analysis loads each slice with the power of its own sign-off run.
+
+Clocks
+~~~~~~
+
+``core_clk`` enters at the south edge below the centre column and drives one
+tree at the top, which reaches the four slices' ``core_clk`` pins and the
+top's own registers. Each slice builds its own tree from its pin, and the
+top's tree is balanced against the slices' insertion delay from their timing
+views. ``apb_clk`` drives the APB register file and its side of the crossings
+only. The final timing check is flat across both levels.
+
+Scan
+~~~~
+
+Each slice has eight chains of 737 or 738 flops. The top has eight chains of
+its own: seven of 2,609 or 2,610 ``core_clk`` flops and one of the 403
+``apb_clk`` flops, so no chain crosses a clock domain. All 40 chains come out
+at the top's west ports, and the top's long chains set the shift time (about
+26 us at 100 MHz).
+
+Size
+----
+
+Cells are counted at the first synthesis of the RTL at full size with
+``LANES`` = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan (cells)
+     - First synthesis (cells)
+     - Registers
+     - Macros
+   * - ``lattice_slice``, each
+     - 68,000
+     - 44,927
+     - 5,901
+     - 16 x fakeram7_128x64
+   * - ``ivs_engine``, own logic
+     - 58,000
+     - 85,203
+     - 18,670
+     - 4 x fakeram_256x128
+   * - total
+     - 330,000
+     - 264,911
+     - 42,274
+     - 68
+
+The slice came out smaller than planned, because its lanes share one 32x32
+multiplier between the spot step and the terminal chains and its control is
+small. The top came out larger, because the set-up's two exponentials and
+dividers (36,500 cells) and the secant unit (15,800) are pipelined for a root
+every two cycles. Neither figure was padded or cut.
