@@ -127,7 +127,8 @@ Result egress
      - The result.
 
 Results leave in the order in which quotes finish, which is not the order in
-which they entered. The tag identifies the quote.
+which they entered. The tag identifies the quote. ``result_data`` has no
+defined value while ``result_valid`` is low.
 
 .. list-table:: Result word
    :header-rows: 1
