@@ -16,11 +16,11 @@ define synthesize
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log
 endef
 
-# laypnr: $(call layout,LEVEL,STAGE[,CORNER]); the corner is SS unless named.
+# laypnr: $(call layout,LEVEL,STAGE[,CORNER]); SS and FF together unless a corner is named.
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CORNER=$(or $(3),SS) \
+	KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) CORNER=$(3) \
 	  laypnr -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
 	  || (tail -n 20 $(BUILD)/$(1)/logs/$(2)$(3).log; false)
 endef
