@@ -11,7 +11,9 @@ SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef \
                $(foreach role,slow fast typical,$(BUILD)/$(SLICE)/views/$(SLICE)_$(role).lib)
 
 .PHONY: kit synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
-        place-slice place-top clock-slice clock-top route-slice route-top views-slice flow-ci check-floorplan check-withdrawn check-vt check-slack check-drc early
+        place-slice place-top clock-slice clock-top route-slice route-top final-slice final-top \
+        gds-slice gds-top views-slice flow-ci check-floorplan check-withdrawn check-vt check-slack \
+        check-drc early signoff handoff
 
 # KIT
 # Run-time copy of the kit's macro views without the withdrawn 256x64 shape.
@@ -63,9 +65,39 @@ $(BUILD)/%/route.odb: $(BUILD)/%/clock.odb flow/%/route.tcl
 	$(call layout,$*,route)
 	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/route.txt
 
-# The top places the slices by the views of the slice behind its clock tree,
-# one session for each corner.
-$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/clock.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
+# FINAL STAGE
+# Fillers and supply connections on the routed database, then the GDS.
+final-slice: $(BUILD)/$(SLICE)/final.odb
+final-top: $(BUILD)/$(TOP)/final.odb
+gds-slice: $(BUILD)/$(SLICE)/final.gds
+gds-top: $(BUILD)/$(TOP)/final.gds
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/%/final.tcl
+	$(call layout,$*,final)
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb
+	@test -f $@
+
+# The GDS is streamed with the platform's layer map, each cell and block an
+# instance of its own layout. The memories have no layout and stay empty.
+STREAM = $(PYTHON) scripts/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+    --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+    --allow-empty '^fakeram'
+
+$(BUILD)/$(SLICE)/final.gds: $(BUILD)/$(SLICE)/final.def scripts/stream_gds.py
+	$(STREAM) --lef $(abspath $(KIT_DIR))/lef/fakeram7_128x64.lef --def $< --out $@
+
+$(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.gds scripts/stream_gds.py
+	$(STREAM) --lef $(abspath $(KIT_DIR))/lef/fakeram_256x128.lef \
+	  --lef $(abspath $(BUILD))/$(SLICE)/views/$(SLICE).lef --gds $(BUILD)/$(SLICE)/final.gds --def $< --out $@
+
+# The top places the slices by the views of the routed slice, one session for
+# each corner.
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/final.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
 	$(call layout,$(SLICE),views,SS)
 	$(call layout,$(SLICE),views,FF)
 	$(call layout,$(SLICE),views,TT)
@@ -115,11 +147,52 @@ early:
 	signoff run $(EARLY_CONFIGS)/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def
 	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def
 
+# SIGN-OFF
+# Both levels to GDS, then the whole sign-off of the slice and of the top, one
+# after the other (the top's reads the slice's run), then the project's own
+# checks on the final stage. Every check runs; the target fails if any did.
+PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn fourstate scan-shift flat-timing equiv
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) --no-print-directory gds-slice gds-top
+	@status=0; \
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k --no-print-directory SLACK_STAGE=final SCAN_STAGE=final CHECK_STAGE=final \
+	  $(PROJECT_CHECKS) || status=1; \
+	exit $$status
+
+# HAND-OFF
+# GDS, abstract, Liberty for each corner, netlist, SPEF and the constraints of
+# each mode, for both levels, under build/handoff/LEVEL.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(foreach level,$(SLICE) $(TOP),$(HANDOFF_DIR)/$(level)/$(level).gds \
+    $(HANDOFF_DIR)/$(level)/$(level)_slow.lib $(HANDOFF_DIR)/$(level)/$(level)_func.sdc)
+
+$(HANDOFF_DIR)/%.gds: $(BUILD)/$(SLICE)/final.gds $(BUILD)/$(TOP)/final.gds
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/$(notdir $*)/final.gds $@
+
+$(HANDOFF_DIR)/%_slow.lib: $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(TOP)/final.odb flow/common/handoff.tcl
+	$(call layout,$(notdir $*),handoff,SS)
+	$(call layout,$(notdir $*),handoff,FF)
+	$(call layout,$(notdir $*),handoff,TT)
+
+$(HANDOFF_DIR)/%_func.sdc: $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(TOP)/final.odb flow/common/handoff_sdc.tcl
+	SIGNOFF_MODE=func $(MAKE) --no-print-directory handoff-sdc-$(notdir $*)
+	SIGNOFF_MODE=shift $(MAKE) --no-print-directory handoff-sdc-$(notdir $*)
+
+handoff-sdc-%:
+	$(call layout,$*,handoff_sdc,SS)
+	@mv $(BUILD)/$*/logs/handoff_sdcSS.log $(BUILD)/$*/logs/handoff_sdc_$(SIGNOFF_MODE).log
+
 # CI FLOW
-# The whole flow at full size, as far as each level goes so far: both levels
-# now reach detailed routing.
+# The whole flow at full size, through detailed routing and the final stage
+# of both levels; the GDS is left to the sign-off.
 flow-ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory route-slice route-top && \
+	$(MAKE) --no-print-directory final-slice final-top && \
 	$(MAKE) -k --no-print-directory check-withdrawn check-floorplan check-vt check-slack check-drc early; \
 	status=$$?; echo "flow-ci: $$(( $$(date +%s) - start )) s"; exit $$status

@@ -1,0 +1,2 @@
+source flow/ivs_engine/setup.tcl
+source flow/common/handoff_sdc.tcl

@@ -1,0 +1,2 @@
+source flow/lattice_slice/setup.tcl
+source flow/common/handoff_sdc.tcl
