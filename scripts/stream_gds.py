@@ -30,6 +30,12 @@ def main():
     top = layout.top_cell()
 
     # CELL LAYOUTS
+    # The LEF's pin shapes are taken out of every cell but the vias, so that a
+    # macro without a layout stays an empty black box. Its pins beside its
+    # supply straps would otherwise stand in the GDS as metal.
+    for cell in layout.each_cell():
+        if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+            cell.clear()
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
     for gds in args.gds:
