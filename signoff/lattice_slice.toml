@@ -33,3 +33,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 input_pct = [0, 60]
 output_pct = [0, 60]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "trial_data[166]", "trial_data[167]", "trial_data[168]", "trial_data[169]", "trial_data[170]", "trial_data[171]", "trial_data[172]", "trial_data[173]", "trial_data[174]", "trial_data[175]", "trial_data[176]", "trial_data[177]", "trial_data[178]", "trial_data[179]", "trial_data[180]", "trial_data[181]", "trial_data[182]", "trial_data[183]", "trial_data[184]", "trial_data[185]", "trial_data[186]", "trial_data[187]", "trial_data[188]", "trial_data[189]", "trial_data[190]", "trial_data[191]"]
+reason = "bits 191:166 of the trial word are reserved and written as zero; scan_mode acts at the top, whose reset synchronizers it bypasses, and the slice keeps the pin so that every slice port of the plan exists"
