@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import filecmp
 import os
 import shutil
 import sys
@@ -48,10 +49,11 @@ def main():
         if name not in macros:
             print("setup_kit: note: %s is not in the installed kit" % name)
 
-    # FRESH COPY
-    if args.out.exists():
-        shutil.rmtree(args.out)
+    # COPY
+    # Files that are already equal stay untouched, so that a second run does
+    # not make every level's synthesis and layout out of date.
     kept = []
+    wanted = set()
     for name in sorted(macros):
         if name in withdrawn:
             continue
@@ -59,8 +61,15 @@ def main():
             folder = args.out / kind
             folder.mkdir(parents=True, exist_ok=True)
             for path in paths:
-                shutil.copy2(path, folder / path.name)
+                target = folder / path.name
+                wanted.add(target)
+                if not target.exists() or not filecmp.cmp(path, target, shallow=False):
+                    shutil.copy2(path, target)
         kept.append(name)
+    for kind in VIEWS:
+        for stale in (args.out / kind).glob("*"):
+            if stale not in wanted:
+                stale.unlink()
 
     # MACRO LIST
     lines = []
@@ -71,7 +80,10 @@ def main():
             for kind in VIEWS
         ]
         lines.append("\t".join(row))
-    (args.out / "macros.tsv").write_text("name\tlef\tlib\tverilog\n" + "\n".join(lines) + "\n")
+    table = "name\tlef\tlib\tverilog\n" + "\n".join(lines) + "\n"
+    listing = args.out / "macros.tsv"
+    if not listing.exists() or listing.read_text() != table:
+        listing.write_text(table)
     print("setup_kit: %d macros in %s, withdrawn: %s" % (len(kept), args.out, ", ".join(withdrawn)))
 
 

@@ -56,7 +56,10 @@ def main():
         print(f"stream_gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:20])}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # No time stamps, so that the same design always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream_gds: {top.name} with {len(list(top.called_cells()))} cells to {args.out}")
     return 0
 
