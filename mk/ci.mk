@@ -10,4 +10,4 @@ signoff-function:
 	signoff run signoff/lattice_slice.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lattice_slice
 	signoff run signoff/ivs_engine.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_ivs_engine
 
-test: model-test units bench fourstate signoff-function flow-ci
+test: model-test units bench fourstate signoff-function flow-ci equiv
