@@ -105,3 +105,36 @@ output_pct = [0, 50]
 name = "*_rst_n"
 modes = ["shift"]
 input_pct = [0, 50]
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode high the reset pins bypass their synchronizers and act as synchronous resets of the test clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_ack_q", "u_config_sync.config_request_q", "u_config_sync.configured_q", "u_config_sync.fetch_q", "u_config_sync.snapshot_ack_q", "u_config_sync.snapshot_request_q"]
+reason = "request, acknowledge and status levels of the four-phase configuration and snapshot handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.bundle_q"]
+to = ["u_config_sync.core_sigma_hi", "u_config_sync.core_sigma_lo", "u_config_sync.core_tolerance"]
+reason = "the configuration bundle is held stable while the request is high, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snapshot_q"]
+to = ["u_apb_regs.counters_q"]
+reason = "the counter snapshot is held stable while its request is high, and the APB side loads it only on the synchronized request"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[103]", "result_data[104]", "result_data[105]", "result_data[106]", "result_data[107]", "result_data[108]", "result_data[109]", "result_data[110]", "result_data[111]", "result_data[112]", "result_data[113]", "result_data[114]", "result_data[115]", "result_data[116]", "result_data[117]", "result_data[118]", "result_data[119]", "result_data[120]", "result_data[121]", "result_data[122]", "result_data[123]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]"]
+reason = "bits 127:103 of the result word are reserved and driven as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "quote_data[170]", "quote_data[171]", "quote_data[172]", "quote_data[173]", "quote_data[174]", "quote_data[175]", "quote_data[176]", "quote_data[177]", "quote_data[178]", "quote_data[179]", "quote_data[180]", "quote_data[181]", "quote_data[182]", "quote_data[183]", "quote_data[184]", "quote_data[185]", "quote_data[186]", "quote_data[187]", "quote_data[188]", "quote_data[189]", "quote_data[190]", "quote_data[191]", "quote_data[224]", "quote_data[225]", "quote_data[226]", "quote_data[227]", "quote_data[228]", "quote_data[229]", "quote_data[230]", "quote_data[231]", "quote_data[232]", "quote_data[233]", "quote_data[234]", "quote_data[235]", "quote_data[236]", "quote_data[237]", "quote_data[238]", "quote_data[239]", "quote_data[240]", "quote_data[241]", "quote_data[242]", "quote_data[243]", "quote_data[244]", "quote_data[245]", "quote_data[246]", "quote_data[247]", "quote_data[248]", "quote_data[249]", "quote_data[250]", "quote_data[251]", "quote_data[252]", "quote_data[253]", "quote_data[254]", "quote_data[255]"]
+reason = "APB addresses are word addresses, so bits 1:0 are ignored; bits 191:170 and 255:224 of the quote word are reserved and ignored"
