@@ -4,7 +4,8 @@ Runs
 Each row is one flow run at full size. Slack is setup at SS (5% derates, 28 ps
 of uncertainty, scan flops and clock gates in), from estimated wires after
 placement and the clock tree and from extracted ones after routing; the
-clocks are ideal after placement. Hold is at SS only. Overflow counts gcell
+clocks are ideal after placement. Hold is at SS only up to the first sign-off
+and the worse of SS and FF from then on. Overflow counts gcell
 edges over the global router's adjusted capacity (25% held back), all of which
 still had free tracks unless the row says otherwise. DRC is the router's own
 check after detailed routing. Area is that of the standard cells and taps in
@@ -114,6 +115,26 @@ this file.
      - 0
      - 15,126
      - work tree after 4c9b046, see 2026-12-21-slice-views
+   * - first sign-off, slice
+     - lattice_slice
+     - GDS and sign-off
+     - route +10.9, sign-off +23.8
+     - 0
+     - route +8.1 (FF), sign-off +7.2 (FF)
+     -
+     - 0, deck clean
+     - 7,599
+     - 8679cd3, see 2026-12-21-first-signoff
+   * - first sign-off, top (memory clocks on gated leaves)
+     - ivs_engine
+     - GDS and sign-off
+     - route +2.6, sign-off +23.9
+     - 0
+     - route -1.1 (FF), sign-off +4.7 (FF)
+     -
+     - 0
+     -
+     - 8679cd3, see 2026-12-21-first-signoff
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
