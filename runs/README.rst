@@ -143,3 +143,12 @@ at the top, and placed both levels at 62.6% and 63.2% of their regions, with SLV
 21.0% of the routed cells. Not run in it: hold at FF, the slices' views from a
 routed slice (the top used those of the placed slice), and sign-off's own
 extraction and timing.
+
+RTL freeze is declared at commit 5176b38, on the RTL of commit a62f107. The
+outline is 464.9 x 232.5 um (108,089 um2): four slices of 88.506 x 200.07 um,
+channels of 11.96 um, a centre column of 76.5 um, a south band of 28.1 um and a
+west strip of 6 um, which give 62.6% in each slice and 63.2% in the top's
+region. The CI flow of commit 49460cb, from a clean clone, took 1,965 s to the
+final stage with its checks (setup after routing +10.9 ps in the slice and
+-4.1 ps at the top), and both levels' routed netlists were proved equal to
+the RTL in 26 s and 68 s.

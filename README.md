@@ -22,10 +22,10 @@ of commit 49460cb (placement and routing) and from the benches at commit
 | 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 | slice bench `sustained`, top bench `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | top bench `workload`, `eight` |
 | core_clk at SS, slice | 937 ps | setup +23.8 ps, hold +7.2 ps (FF), all corners and both modes | slice sign-off |
-| core_clk at SS, top | 937 ps | setup -4.1 ps after routing (flow's report) | CI flow |
+| core_clk, top | 937 ps | functional mode: setup +23.9 ps (SS), hold +4.7 ps (FF) on the layout before the clock-stage fix; setup -4.1 ps after routing on the rebuilt layout (flow's report) | top sign-off run, runs/2026-12-21-first-signoff.rst; CI flow |
 | core_clk flat across both levels | 937 ps | setup -2.2 ps (SS), hold +5.0 ps (FF) | `make flat-timing`, runs/2026-12-21-flat-timing.rst |
 | static IR drop in a slice | at most 1.0% | 0.52% | slice sign-off |
-| static IR drop, top grid | at most 2.0% | not measured yet | |
+| static IR drop, top grid | at most 2.0% | not read yet (the top's whole run had not ended) | |
 | SLVT share | at most 25% of cells per level | 16.1% slice, 21.0% top | `make check-vt` |
 | utilization, slice and top region | 63% | 62.6% and 63.2% | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make check-floorplan` |
