@@ -171,4 +171,6 @@ Second reading
      - serious
      - In the top's IR run each slice is loaded at its supply pins with the
        total power of its own run.
-     - not built yet: the top's IR run follows the first routed slices
+     - the top's whole sign-off run, whose IR analysis loads each slice with
+       its own run's power and feeds the grid at the bump sites; its figure
+       has not been read yet
