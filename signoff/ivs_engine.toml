@@ -70,7 +70,9 @@ reason = "both reset pins are asynchronous and pass through two-flop synchronize
 
 # Test ports and the shift mode, which the locked budgets leave open. The scan
 # ports take a tenth of the period in the functional mode, since a chain's
-# ends can lie anywhere on the die, and half the test clock in shift.
+# ends can lie anywhere on the die, and half the test clock in shift. The reset
+# pins take 30% in shift, which leaves time for the gate from a reset pin to
+# quote_ready and apb_pready.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -104,7 +106,7 @@ output_pct = [0, 50]
 [[timing.port]]
 name = "*_rst_n"
 modes = ["shift"]
-input_pct = [0, 50]
+input_pct = [0, 30]
 
 [[crossing]]
 scheme = "other"
