@@ -6,13 +6,13 @@ SLICE       := lattice_slice
 TOP         := ivs_engine
 SLICE_RTL_FILES := rtl/lattice_slice.sv $(wildcard rtl/slice_*.sv) rtl/node_bank.sv $(wildcard rtl/cell_*.sv)
 TOP_RTL_FILES   := $(wildcard rtl/*_pkg.sv) $(filter-out $(wildcard rtl/*_pkg.sv),$(wildcard rtl/*.sv))
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(filter-out flow/common/handoff%,$(wildcard flow/common/*.tcl))
 SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef \
                $(foreach role,slow fast typical,$(BUILD)/$(SLICE)/views/$(SLICE)_$(role).lib)
 
 .PHONY: kit synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
         place-slice place-top clock-slice clock-top route-slice route-top final-slice final-top \
-        gds-slice gds-top views-slice flow-ci check-floorplan check-withdrawn check-vt check-slack \
+        gds-slice gds-top views-slice eco-top flow-ci check-floorplan check-withdrawn check-vt check-slack \
         check-drc early signoff handoff
 
 # KIT
@@ -65,6 +65,17 @@ $(BUILD)/%/route.odb: $(BUILD)/%/clock.odb flow/%/route.tcl
 	$(call layout,$*,route)
 	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/route.txt
 
+# ECO
+# The top's last repair runs on the routed database with extracted wires, and
+# the router reconnects only the nets that it touched.
+eco-top: $(BUILD)/$(TOP)/eco.odb
+
+$(BUILD)/$(TOP)/eco.odb: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/eco.tcl
+	$(call layout,$(TOP),eco)
+	@grep -h -A3 '^worst slack max' $(BUILD)/$(TOP)/reports/eco.txt
+
+$(BUILD)/$(TOP)/final.odb: $(BUILD)/$(TOP)/eco.odb
+
 # FINAL STAGE
 # Fillers and supply connections on the routed database, then the GDS.
 final-slice: $(BUILD)/$(SLICE)/final.odb
@@ -105,39 +116,42 @@ $(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/final.odb flow/$(SLICE)/views.tcl flow/commo
 $(BUILD)/$(TOP)/floorplan.odb: $(SLICE_VIEWS) flow/$(TOP)/south_pins.txt
 
 # CHECKS
-# The last stage that CI reaches at every level.
+# The last routed stage of each level, which CI reaches and its checks read.
 SLACK_STAGE ?= route
+LAST_STAGE_$(SLICE) = $(SLACK_STAGE)
+LAST_STAGE_$(TOP) = $(if $(filter route,$(SLACK_STAGE)),eco,$(SLACK_STAGE))
 
 check-withdrawn:
 	$(PYTHON) scripts/check_withdrawn.py $(KIT_DIR)/macros.tsv \
-	  $(foreach level,$(SLICE) $(TOP),$(foreach file,synth.v place.def $(SLACK_STAGE).def,$(BUILD)/$(level)/$(file)))
+	  $(foreach level,$(SLICE) $(TOP),$(foreach file,synth.v place.def $(LAST_STAGE_$(level)).def,$(BUILD)/$(level)/$(file)))
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/$(SLICE)/place.def --top $(BUILD)/$(TOP)/place.def
 
 check-vt:
-	$(PYTHON) scripts/check_vt.py $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/$(SLACK_STAGE).def)
+	$(PYTHON) scripts/check_vt.py $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/$(LAST_STAGE_$(level)).def)
 
-# The router's own check after detailed routing: its report must exist and
-# list no violation.
+# The router's own check after the last detailed routing of each level: its
+# report must exist and list no violation.
 check-drc:
-	@for level in $(SLICE) $(TOP); do \
-	  report=$(BUILD)/$$level/reports/route_drc.rpt; \
-	  if [ ! -f $$report ]; then echo "FAIL $$level: no router check"; exit 1; fi; \
+	@for level in $(SLICE):$(LAST_STAGE_$(SLICE)) $(TOP):$(LAST_STAGE_$(TOP)); do \
+	  report=$(BUILD)/$${level%%:*}/reports/$${level#*:}_drc.rpt; \
+	  if [ ! -f $$report ]; then echo "FAIL $${level%%:*}: no router check in $$report"; exit 1; fi; \
 	  count=$$(grep -c 'violation type' $$report); \
-	  echo "$$level: $$count router violations"; \
+	  echo "$${level%%:*}: $$count router violations"; \
 	  test $$count -eq 0 || exit 1; \
 	done
 
-# Setup slack at SS after the last stage that CI runs, read from each level's
-# report. A level with negative slack fails unless signoff/pending lists its
-# slack.
+# Setup slack at SS after the last routed stage, read from each level's
+# report. A level with negative slack fails unless signoff/pending lists the
+# level's setup slack.
 check-slack:
-	@for level in $(SLICE) $(TOP); do \
-	  slack=$$(awk '/^worst slack max/ { print $$4 }' $(BUILD)/$$level/reports/$(SLACK_STAGE).txt); \
-	  if [ -z "$$slack" ]; then echo "FAIL $$level: no setup slack after $(SLACK_STAGE)"; exit 1; fi; \
-	  echo "$$level: setup slack $$slack ps after $(SLACK_STAGE)"; \
-	  if awk "BEGIN { exit !($$slack < 0) }" && ! grep -qs "^$$level:slack" signoff/pending; then exit 1; fi; \
+	@for level in $(SLICE):$(LAST_STAGE_$(SLICE)) $(TOP):$(LAST_STAGE_$(TOP)); do \
+	  name=$${level%%:*}; report=$(BUILD)/$$name/reports/$${level#*:}.txt; \
+	  slack=$$(awk '/^worst slack max/ { print $$4 }' $$report); \
+	  if [ -z "$$slack" ]; then echo "FAIL $$name: no setup slack in $$report"; exit 1; fi; \
+	  echo "$$name: setup slack $$slack ps in $$report"; \
+	  if awk "BEGIN { exit !($$slack < 0) }" && ! grep -qs "^$$name:slack:setup/" signoff/pending; then exit 1; fi; \
 	done
 
 # Sign-off's early check of constraints and taps on each placed level, by the
