@@ -534,7 +534,10 @@ Each slice has eight chains of 737 or 738 flops. The top has eight chains of
 its own: seven of 2,609 or 2,610 ``core_clk`` flops and one of the 403
 ``apb_clk`` flops, so no chain crosses a clock domain. All 40 chains come out
 at the top's west ports, and the top's long chains set the shift time (about
-26 us at 100 MHz).
+26 us at 100 MHz). Lengths are balanced within each level and clock. Chains of
+equal length across the levels (about 1,074 flops) would need a segment of
+top flops ahead of each slice chain, and the top would then keep no chains of
+its own, so we keep the plan's split and accept the longer shift.
 
 Size
 ----
