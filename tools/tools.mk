@@ -1,6 +1,6 @@
 # SYNTHESIS AND LAYOUT TOOLS
 # mk/flow.mk calls these with $(call ...); nothing outside tools/ names the tools.
-THREADS      ?= 4
+THREADS      ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_DIR      ?= $(BUILD)/kit
 
