@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Make redoes a stage when an input's content changes, not its date: a tracked
 # file whose content matches the last recorded hash gets its recorded date back.
+import fcntl
 import hashlib
 import json
 import os
@@ -20,6 +21,11 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: keep_dates.py RECORD")
     record_path = sys.argv[1]
+    os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
+
+    # Two makes started together take turns.
+    lock = open(record_path + ".lock", "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
     listing = subprocess.run(["git", "ls-files", "-z"], capture_output=True, check=True)
     tracked = [name.decode() for name in listing.stdout.split(b"\0") if name]
 
@@ -44,7 +50,6 @@ def main():
         else:
             updated[path] = [content, stamp]
 
-    os.makedirs(os.path.dirname(os.path.abspath(record_path)), exist_ok=True)
     with open(record_path + ".new", "w") as handle:
         json.dump(updated, handle, indent=0, sort_keys=True)
     os.replace(record_path + ".new", record_path)
