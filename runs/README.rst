@@ -4,7 +4,9 @@ Runs
 Each row is one flow run at full size. Slack is setup at SS (5% derates, 28 ps
 of uncertainty, scan flops and clock gates in), from estimated wires after
 placement and the clock tree and from extracted ones after routing; the
-clocks are ideal after placement. Hold is at SS only up to the first sign-off
+clocks are ideal after placement. Route figures before the row "views with
+wires" are global-routing estimates, since the extraction was not read back
+into the timer (see 2026-12-21-views-and-eco). Hold is at SS only up to the first sign-off
 and the worse of SS and FF from then on. Overflow counts gcell
 edges over the global router's adjusted capacity (25% held back), all of which
 still had free tracks unless the row says otherwise. DRC is the router's own
@@ -135,6 +137,26 @@ this file.
      - 0
      -
      - 8679cd3, see 2026-12-21-first-signoff
+   * - views with wires, ECO stage
+     - lattice_slice
+     - GDS and sign-off
+     - place +41.3, tree +22.9, route +17.0, sign-off +23.7
+     - 0
+     - route +7.5 (FF), sign-off +7.1 (FF)
+     -
+     - 0, deck clean
+     - 7,599
+     - ad69a71, see 2026-12-21-views-and-eco
+   * - views with wires, ECO stage
+     - ivs_engine
+     - ECO and GDS
+     - place +52.5, tree +11.8, route -21.3, ECO +3.0
+     - route -1,136.7, ECO 0
+     - ECO +5.7 (FF)
+     - 2 edges in the ECO's incremental route, with free tracks
+     - 0
+     - 15,138
+     - ad69a71, see 2026-12-21-views-and-eco
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
