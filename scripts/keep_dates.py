@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Make redoes a stage when an input's content changes, not its date: a tracked
-# file whose content matches the last recorded hash gets its recorded date back.
 import fcntl
 import hashlib
 import json
