@@ -12,7 +12,9 @@ and the clocks are on the south edge, in the order of the quote-staging
 neighbour, which the floorplan reads from ``flow/ivs_engine/south_pins.txt``
 (west to east). The APB and scan pins are on the west edge. The block routes
 signals on M1 to M7. M8 and M9 carry power only, and the block expects one VDD
-and one VSS bump site in every 50 um by 50 um tile of its area.
+and one VSS bump site in every 50 um by 50 um tile of its area, each on a
+16 um square pad over the M9 straps (VSS columns at x = 13.86 um and VDD at
+38.86 um in each tile, counted from the die's west edge).
 
 Clocks and resets
 -----------------

@@ -517,6 +517,34 @@ the bump sites, one VDD and one VSS site in every 50 um by 50 um tile. The 3%
 static drop is shared as 2.0% for the top grid and 1.0% within a slice. The
 top's IR analysis loads each slice with the power of its own sign-off run.
 
+The four slices draw about 330 mW, or 3.4 W/mm2 over the die, so the top's
+grid is dense above M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (each net)
+     - Width (um)
+     - Pitch (um)
+   * - M7
+     - vertical, across the slices' M6 pins
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal
+     - 1.7
+     - 5.4
+   * - M9
+     - vertical, aligned to the bump columns
+     - 1.7
+     - 50/9
+
+The M8 and M9 straps stay under the 2 um width limit of the rules, with 1 um
+between nets. Each bump lands on a 16 um square pad, which meets the three M9
+straps of its net under it. The M7 pitch keeps the runs along a slice's narrow
+M6 pins to 2.7 um at most.
+
 Clocks
 ~~~~~~
 
