@@ -171,6 +171,7 @@ Second reading
      - serious
      - In the top's IR run each slice is loaded at its supply pins with the
        total power of its own run.
-     - the top's whole sign-off run, whose IR analysis loads each slice with
-       its own run's power and feeds the grid at the bump sites; its figure
-       has not been read yet
+     - the top's whole sign-off run of the layout of commit 896cf21, whose IR
+       analysis loads each slice with its own run's 82.9 mW and feeds the
+       grid at the bump pads: 1.76% of VDD and 1.55% of VSS against 2.0%
+       (runs/2026-12-21-top-grid.rst)

@@ -157,6 +157,36 @@ this file.
      - 0
      - 15,138
      - ad69a71, see 2026-12-21-views-and-eco
+   * - sign-off, top (grid before the mesh)
+     - ivs_engine
+     - GDS and sign-off
+     - ECO +3.0, sign-off +7.8
+     - 0
+     - sign-off +5.6 (FF)
+     -
+     - 0, deck clean
+     - 17,404 (sign-off's cell area)
+     - ad69a71, failed on IR drop (11.5%), see 2026-12-21-top-grid
+   * - M8 and M9 mesh, bump pads
+     - ivs_engine
+     - ECO and GDS
+     - place +51.0, tree +6.9, ECO +8.9
+     - 0
+     - ECO +5.8 (FF)
+     -
+     - 0
+     -
+     - e0b8c9e, IR drop 2.4%, see 2026-12-21-top-grid
+   * - M7 every 5.4 um, sign-off
+     - ivs_engine
+     - GDS and sign-off
+     - place +51.4, tree +7.6, route +9.7, ECO +9.1, sign-off +20.5
+     - 0
+     - ECO +5.4 (FF), sign-off +5.4 (FF)
+     -
+     - 0, deck clean
+     - 16,861 (sign-off's cell area)
+     - 896cf21, SIGNOFF PASS, see 2026-12-21-top-grid
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
