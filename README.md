@@ -12,62 +12,67 @@ lattice set-up. The block is built in ASAP7 for 1.067 GHz (937 ps) at SS,
 
 ## Targets and results
 
-Figures come from commit 8679cd3 (slice sign-off), from the clean CI flow
-of commit 49460cb (placement and routing) and from the benches at commit
-45f678a, which give the same figures at every commit of this round. "SS" is
-0.63 V, 100 C with 5% OCV and the specification's uncertainties.
+Figures come from the whole sign-off runs of the slice (layout of commit
+ad69a71) and of the top (layout of commit 896cf21), from the flow and the
+project's checks on those layouts, and from the benches, which give the same
+figures at every commit since RTL freeze. "SS" is 0.63 V, 100 C with 5% OCV
+and the specification's uncertainties.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 | slice bench `sustained`, top bench `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | top bench `workload`, `eight` |
-| core_clk at SS, slice | 937 ps | setup +23.8 ps, hold +7.2 ps (FF), all corners and both modes | slice sign-off |
-| core_clk, top | 937 ps | functional mode: setup +23.9 ps (SS), hold +4.7 ps (FF) on the layout before the clock-stage fix; setup -4.1 ps after routing on the rebuilt layout (flow's report) | top sign-off run, runs/2026-12-21-first-signoff.rst; CI flow |
-| core_clk flat across both levels | 937 ps | setup -2.2 ps (SS), hold +5.0 ps (FF) | `make flat-timing`, runs/2026-12-21-flat-timing.rst |
+| core_clk, slice | 937 ps | setup +23.7 ps (SS), hold +7.1 ps (FF), both modes | slice sign-off |
+| core_clk, top | 937 ps | setup +20.5 ps (SS), hold +5.4 ps (FF), both modes | top sign-off |
+| core_clk flat across both levels | 937 ps | setup +9.1 ps (SS), hold +5.4 ps (FF) | `make flat-timing` |
 | static IR drop in a slice | at most 1.0% | 0.52% | slice sign-off |
-| static IR drop, top grid | at most 2.0% | not read yet (the top's whole run had not ended) | |
-| SLVT share | at most 25% of cells per level | 16.1% slice, 21.0% top | `make check-vt` |
-| utilization, slice and top region | 63% | 62.6% and 63.2% | `make check-floorplan` |
+| static IR drop, top grid | at most 2.0% | 1.76% (VDD), 1.55% (VSS) | top sign-off, runs/2026-12-21-top-grid.rst |
+| power at TT | | 82.9 mW per slice, 364.7 mW top with the slices | sign-off power |
+| SLVT share | at most 25% of cells per level | 18.7% slice, 18.8% top | `make check-vt` |
+| utilization, slice and top region | 63% | 62.7% and 63.5% | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make check-floorplan` |
 | outline | about 2:1 | 464.9 x 232.5 um (2.000) | `make check-floorplan` |
 | withdrawn 256x64 shape | zero instances | 0 at both levels | `make check-withdrawn` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
 | cells at first synthesis (plan 68,000 and 58,000) | | 44,927 per slice, 85,203 top | synthesis |
-| router DRC | none | 0 at both levels | CI flow |
+| router DRC | none | 0 at both levels | flow, route and ECO stages |
+| scan chains | 8 per slice, 8 in the top | 737 or 738 per slice chain, 2,609 or 2,610 and 403 in the top, all 40 flushed | `make scan-shift` |
 | coverage of lines and branches | 90% | 100% slice, passing at the top | sign-off coverage |
 | mutants caught | 85% and 70% | 97% and 95% slice, 93% and 70% top | sign-off mutants |
 
 ## Status
 
-Neither level is signed off yet: only a SIGNOFF PASS of a whole run is. The
-slice's last whole run (commit 8679cd3) ended OPEN on one item, inputs that
-no cell reads (the reserved trial bits and `scan_mode`); they now stand under
-an allow entry with their reason, and the structure check passes on the same
-layout. A whole run of the slice after that change has not been made. The
-top's first whole run was made on a layout whose clock stage had put two
-context memories on gated clock leaves, which the equivalence proof caught.
-The clock stage is fixed, and the rebuilt top misses setup at SS by 4.1 ps in
-the flow's report and flat timing misses by 2.2 ps. Every miss stands in
-`signoff/pending` with its figure.
+Both levels are signed off. The slice's whole run on the layout of commit
+ad69a71 and the top's on the layout of commit 896cf21 ended in SIGNOFF PASS,
+and `signoff/pending` is empty. On the same layouts, flat timing across both
+levels, the scan shift simulation of all 40 chains, the four-state
+simulation, the equivalence proofs of both final netlists, and the floorplan,
+SLVT and withdrawn-shape checks pass. The round that got there is recorded in
+`runs/2026-12-21-views-and-eco.rst` and `runs/2026-12-21-top-grid.rst`.
 
-RTL freeze is declared with this README, on the RTL of commit a62f107. The outline is 464.9 x 232.5 um
-(108,089 um2), with four slices of 88.506 x 200.07 um along the north edge,
-channels of 11.96 um, a centre column of 76.5 um, a south band of 28.1 um and a
-west strip of 6 um, which give 62.6% in each slice and 63.2% in the top's
-region. From here an RTL change needs a reason from a report, a review or a
-failing test.
+RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
+no RTL has changed since. The outline is 464.9 x 232.5 um (108,089 um2), with
+four slices of 88.506 x 200.07 um along the north edge, channels of 11.96 um,
+a centre column of 76.5 um, a south band of 28.1 um and a west strip of 6 um,
+which give 62.6% in each slice and 63.2% in the top's region at placement.
+From here an RTL change needs a reason from a report, a review or a failing
+test.
 
 Open:
 
-- top: setup at SS (-4.1 ps), slew on the long root wires from `u_slice0`,
-  shift-mode paths from the reset pins, and a whole sign-off run on the
-  rebuilt layout;
-- flat timing: -2.2 ps on a port path, and the slices' registers clocked
-  65 ps after the top's;
-- the top's IR drop, with each slice loaded at its own sign-off power, has
-  not been read yet;
-- ten mutants survive at the two levels, listed with their reasons in
-  `doc/verification.rst`.
+- Scan chains are balanced within each level only. The top's seven
+  `core_clk` chains of 2,610 flops set the shift time, and the specification
+  says why the plan's split is kept.
+- The top's IR analysis gives each of a slice's supply pins its share of the
+  slice's current at one point, which overstates the drop along the pins.
+  The 16 um bump pad is our assumption, since the plan names only the sites.
+- Sign-off's DRC samples 226 of the top's 1,128 windows in each run.
+- The top's control-logic mutants are caught at exactly the 70% bar, and ten
+  survivors over both levels stand in `doc/verification.rst` with their
+  reasons.
+- The context memories' clock pins arrive from 289 to 408 ps at the tree
+  stage, against 389 ps for the top's registers. Timing is met with it.
+- CI takes about 45 minutes, above the 30-minute aim.
 
 The tools that the project needs, and which runs each step, are listed in
 `tools/README.rst`. The sign-off is the installed `signoff` command.
@@ -98,6 +103,10 @@ The test command, which CI runs, is:
     make test
 
 It runs the model tests, the unit and engine benches, the sign-off function
-checks of both levels (lock, design, bench, coverage, mutants), and the layout
-flow of both levels at full size with its checks. `make signoff` rebuilds
-every level from a clean checkout and runs the whole sign-off.
+checks of both levels (lock, design, bench, coverage, mutants), the layout
+flow of both levels at full size through the top's ECO stage with its checks,
+and the equivalence proofs. `make signoff` rebuilds every level from a clean
+checkout, runs the whole sign-off of the slice and then of the top, and then
+the project's own checks (flat timing, scan shift, four-state simulation,
+floorplan, SLVT share, withdrawn shape, equivalence). Stages are redone when
+an input's content changes, not its date.
