@@ -1,7 +1,12 @@
-# Picture of a routed level for the README: openroad -no_init -exit, with
-# QT_QPA_PLATFORM=offscreen, reading LEF_FILES and DEF_FILE into IMAGE_FILE.
 foreach lef $::env(LEF_FILES) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 640 $::env(IMAGE_FILE)
+
+# The M8 and M9 mesh covers the whole die, so it is left out to show the
+# floorplan and routing beneath.
+set hidden {}
+foreach layer {M8 V8 M9 V9} {
+    lappend hidden -display_option [list "Layers/$layer" false]
+}
+save_image -width 640 {*}$hidden $::env(IMAGE_FILE)

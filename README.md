@@ -8,7 +8,7 @@ and the top holds 256 quote contexts, the scheduler, the secant unit and the
 lattice set-up. The block is built in ASAP7 for 1.067 GHz (937 ps) at SS,
 0.63 V, 100 C.
 
-![Top level after detailed routing](doc/layout.png)
+![Top level after detailed routing, with the M8 and M9 power mesh hidden](doc/layout.png)
 
 ## Targets and results
 
