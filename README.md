@@ -72,7 +72,8 @@ Open:
   reasons.
 - The context memories' clock pins arrive from 289 to 408 ps at the tree
   stage, against 389 ps for the top's registers. Timing is met with it.
-- CI takes about 45 minutes, above the 30-minute aim.
+- CI took 36 minutes in a clean clone of commit b2dd719 (flow 18 minutes),
+  above the 30-minute aim.
 
 The tools that the project needs, and which runs each step, are listed in
 `tools/README.rst`. The sign-off is the installed `signoff` command.
