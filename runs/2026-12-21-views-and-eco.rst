@@ -2,9 +2,8 @@ Timing views with wires, and the top's ECO stage
 ================================================
 
 The layout tool's ``extract_parasitics`` does not annotate the timer. Only a
-SPEF that is written and read back does, as its log says::
-
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction
+SPEF that is written and read back does, as its log says (the note in
+``tools/README.rst``).
 
 Three steps had relied on the extraction alone. The slice's timing views were
 written with no wires at all, so their clock tree path read 165 to 197 ps at
