@@ -202,15 +202,20 @@ handoff-sdc-%:
 	$(call layout,$*,handoff_sdc,SS)
 	@mv $(BUILD)/$*/logs/handoff_sdcSS.log $(BUILD)/$*/logs/handoff_sdc_$(SIGNOFF_MODE).log
 
-# LAYOUT PICTURE
-# The README's picture of the routed top (doc/layout.png), drawn from its DEF.
+# LAYOUT PICTURES
+# The README's pictures of the routed top (doc/layout.png) and slice
+# (doc/layout_slice.png), drawn from their DEFs.
 .PHONY: layout-picture
-layout-picture: $(BUILD)/$(TOP)/final.def
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png \
-	LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
-	  $(BUILD)/$(SLICE)/views/$(SLICE).lef" \
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_DIR)/lef/fakeram_256x128.lef \
+  $(KIT_DIR)/lef/fakeram7_128x64.lef $(BUILD)/$(SLICE)/views/$(SLICE).lef
+
+layout-picture: $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(TOP)/final.def IMAGE_FILE=doc/layout.png LEF_FILES="$(PICTURE_LEFS)" \
 	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/$(TOP)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(BUILD)/$(SLICE)/final.def IMAGE_FILE=doc/layout_slice.png \
+	  LEF_FILES="$(filter-out %/$(SLICE).lef,$(PICTURE_LEFS))" \
+	  openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/$(SLICE)/logs/picture.log 2>&1
 
 # CI FLOW
 # The whole flow at full size, through detailed routing and the final stage

@@ -10,6 +10,9 @@ lattice set-up. The block is built in ASAP7 for 1.067 GHz (937 ps) at SS,
 
 ![Top level after detailed routing, with the M8 and M9 power mesh hidden](doc/layout.png)
 
+The routed slice, with its 16 node banks in two columns, is drawn in
+`doc/layout_slice.png`. Both pictures come from `make layout-picture`.
+
 ## Targets and results
 
 Figures come from the whole sign-off runs of the slice (layout of commit
