@@ -13,7 +13,7 @@ SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef \
 .PHONY: kit synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
         place-slice place-top clock-slice clock-top route-slice route-top final-slice final-top \
         gds-slice gds-top views-slice eco-top flow-ci check-floorplan check-withdrawn check-vt check-slack \
-        check-drc early signoff handoff
+        check-drc early signoff
 
 # KIT
 # Run-time copy of the kit's macro views without the withdrawn 256x64 shape.
@@ -176,31 +176,6 @@ signoff:
 	$(MAKE) -k --no-print-directory SLACK_STAGE=final SCAN_STAGE=final CHECK_STAGE=final \
 	  $(PROJECT_CHECKS) || status=1; \
 	exit $$status
-
-# HAND-OFF
-# GDS, abstract, Liberty for each corner, netlist, SPEF and the constraints of
-# each mode, for both levels, under build/handoff/LEVEL.
-HANDOFF_DIR := $(BUILD)/handoff
-
-handoff: $(foreach level,$(SLICE) $(TOP),$(HANDOFF_DIR)/$(level)/$(level).gds \
-    $(HANDOFF_DIR)/$(level)/$(level)_slow.lib $(HANDOFF_DIR)/$(level)/$(level)_func.sdc)
-
-$(HANDOFF_DIR)/%.gds: $(BUILD)/$(SLICE)/final.gds $(BUILD)/$(TOP)/final.gds
-	@mkdir -p $(dir $@)
-	cp $(BUILD)/$(notdir $*)/final.gds $@
-
-$(HANDOFF_DIR)/%_slow.lib: $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(TOP)/final.odb flow/common/handoff.tcl
-	$(call layout,$(notdir $*),handoff,SS)
-	$(call layout,$(notdir $*),handoff,FF)
-	$(call layout,$(notdir $*),handoff,TT)
-
-$(HANDOFF_DIR)/%_func.sdc: $(BUILD)/$(SLICE)/final.odb $(BUILD)/$(TOP)/final.odb flow/common/handoff_sdc.tcl
-	SIGNOFF_MODE=func $(MAKE) --no-print-directory handoff-sdc-$(notdir $*)
-	SIGNOFF_MODE=shift $(MAKE) --no-print-directory handoff-sdc-$(notdir $*)
-
-handoff-sdc-%:
-	$(call layout,$*,handoff_sdc,SS)
-	@mv $(BUILD)/$*/logs/handoff_sdcSS.log $(BUILD)/$*/logs/handoff_sdc_$(SIGNOFF_MODE).log
 
 # LAYOUT PICTURES
 # The README's pictures of the routed top (doc/layout.png) and slice
