@@ -19,6 +19,9 @@ behaviour are given in :doc:`interface`.
 
 The engine is built in ASAP7 for 1.067 GHz (937 ps) at SS, 0.63 V, 100 C,
 with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
+The SRAM macros have a typical Liberty view only, so memory paths are timed
+at SS and at FF on that view with a 10% derate, and their timing figures are
+estimates.
 
 Numbers and notation
 --------------------
@@ -516,6 +519,8 @@ to M7 and crosses the slices on M7. M8 and M9 carry power only and are fed at
 the bump sites, one VDD and one VSS site in every 50 um by 50 um tile. The 3%
 static drop is shared as 2.0% for the top grid and 1.0% within a slice. The
 top's IR analysis loads each slice with the power of its own sign-off run.
+Each 128x64 macro is taken to draw 1.5 mW and each 256x128 macro 3.0 mW, so
+the power and static IR-drop figures are estimates.
 
 The four slices draw about 330 mW, or 3.4 W/mm2 over the die, so the top's
 grid is dense above M6:
