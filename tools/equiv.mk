@@ -66,9 +66,9 @@ define check_layout
 	$(3) PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -exit $(2) > $(1) 2>&1 || (tail -n 20 $(1); false)
 endef
 
-# One session of flat timing, as a shell command: $(call flat_session,CORNER,VARIABLES).
+# One session of flat timing, as a shell command: $(call flat_session,CORNER,MODE,VARIABLES).
 # It fails on its exit code and on any warning other than LPN-0068, which says
 # that the design was linked from Liberty alone, as the script intends.
-flat_session = $(2) CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-  laypnr -threads $(THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT_DIR)/$(1).log 2>&1 \
-  && ! grep '^\[WARNING' $(FLAT_DIR)/$(1).log | grep -v 'LPN-0068'
+flat_session = $(3) CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+  laypnr -threads $(THREADS) -exit flow/checks/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 \
+  && ! grep '^\[WARNING' $(FLAT_DIR)/$(2)_$(1).log | grep -v 'LPN-0068'
