@@ -39,17 +39,17 @@ equiv-top: $$(EQUIV_TOP_NETLIST) $$(TOP_RTL_FILES)
 
 # FLAT TIMING
 # The top's netlist with four copies of the slice's, each level with its own
-# parasitics, under the top's constraints in the functional sign-off mode.
-# Setup is read at SS and hold at FF, each in a session of its own. Both
-# sessions run, and the check fails if either fails.
+# parasitics, under the top's constraints in each sign-off mode. Setup is read
+# at SS and hold at FF, each mode and corner in a session of its own. Every
+# session runs, and the check fails if any fails.
 FLAT_DIR         ?= $(BUILD)/flat-timing
-FLAT_MODE        ?= func
+FLAT_MODES       ?= func shift
 FLAT_SDC         ?= constraints/$(TOP).sdc
 FLAT_TOP_NETLIST ?= $(CHECK_DIR)/$(TOP)/netlist.v
 FLAT_TOP_SPEF    ?= $(CHECK_DIR)/$(TOP)/parasitics.spef
 FLAT_SLICE_NETLIST ?= $(CHECK_DIR)/$(SLICE)/netlist.v
 FLAT_SLICE_SPEF    ?= $(CHECK_DIR)/$(SLICE)/parasitics.spef
-FLAT_VARIABLES = FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_MODE=$(FLAT_MODE) FLAT_SDC=$(FLAT_SDC) \
+FLAT_VARIABLES = FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_SDC=$(FLAT_SDC) \
                  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
                  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
                  FLAT_MACRO_LIBS="$(KIT_DIR)/lib/fakeram_256x128.lib $(KIT_DIR)/lib/fakeram7_128x64.lib"
@@ -57,15 +57,17 @@ FLAT_VARIABLES = FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_MODE=$(FLAT_MODE) FLAT
 flat-timing: $$(FLAT_TOP_NETLIST) $$(FLAT_TOP_SPEF) $$(FLAT_SLICE_NETLIST) $$(FLAT_SLICE_SPEF) $$(FLAT_SDC) flow/checks/flat_timing.tcl
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
-	for corner in SS FF; do \
-	  start=$$(date +%s); \
-	  rm -f $(FLAT_DIR)/$$corner.txt; \
-	  if $(call flat_session,$$corner,$(FLAT_VARIABLES) FLAT_OUT=$(FLAT_DIR)/$$corner.txt); then \
-	    result=passed; \
-	  else \
-	    result=FAILED; status=1; \
-	  fi; \
-	  grep -h -E '^(flat timing|Error)' $(FLAT_DIR)/$$corner.log; \
-	  echo "flat-timing $$corner: $$result, $$(( $$(date +%s) - start )) s, log $(FLAT_DIR)/$$corner.log, paths $(FLAT_DIR)/$$corner.txt"; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in SS FF; do \
+	    start=$$(date +%s); \
+	    rm -f $(FLAT_DIR)/$${mode}_$$corner.txt; \
+	    if $(call flat_session,$$corner,$${mode},$(FLAT_VARIABLES) FLAT_MODE=$$mode FLAT_OUT=$(FLAT_DIR)/$${mode}_$$corner.txt); then \
+	      result=passed; \
+	    else \
+	      result=FAILED; status=1; \
+	    fi; \
+	    grep -h -E '^(flat timing|Error)' $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    echo "flat-timing $$mode $$corner: $$result, $$(( $$(date +%s) - start )) s, log $(FLAT_DIR)/$${mode}_$$corner.log, paths $(FLAT_DIR)/$${mode}_$$corner.txt"; \
+	  done; \
 	done; \
 	test $$status -eq 0
