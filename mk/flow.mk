@@ -157,9 +157,14 @@ check-slack:
 # Sign-off's early check of constraints and taps on each placed level, by the
 # configurations in EARLY_CONFIGS.
 EARLY_CONFIGS ?= signoff
-early:
-	signoff run $(EARLY_CONFIGS)/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def
-	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def
+.PHONY: early-slice early-top
+early: early-slice early-top
+
+early-slice:
+	signoff run $(EARLY_CONFIGS)/$(SLICE).toml --early $(BUILD)/$(SLICE)/place.def --out $(BUILD)/signoff/$(SLICE).early
+
+early-top:
+	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
 # Both levels to GDS, then the whole sign-off of the slice and of the top, one
