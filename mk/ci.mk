@@ -1,13 +1,143 @@
 # CHECKS ON EVERY LANDING
-# The sign-off command's function checks for both levels, then the flow at
-# full size as far as it goes, each with its own report folder.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_CI   ?= lock,design,bench,mutants,coverage
+# The sign-off command's function checks for both levels, the benches and the
+# flow at full size through the final stage of both levels, with its checks
+# and the equivalence proofs. Each part of the run writes its own log under
+# CI_DIR, and make runs the parts side by side in the order set below.
+CI_DIR   ?= $(BUILD)/ci
+CI_JOBS  ?= 16
+CI_DRY   := $(findstring n,$(firstword x$(MAKEFLAGS)))
 
-.PHONY: signoff-function
-signoff-function:
+# FUNCTION CHECKS
+# The top's run is the longest part of CI, so it takes the cores that the
+# layout leaves. The slice's run follows the benches on the remaining cores.
+SIGNOFF_CI          ?= lock,design,bench,mutants,coverage
+FUNCTION_JOBS_SLICE ?= 4
+FUNCTION_JOBS_TOP   ?= 7
+
+.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top
+signoff-function: signoff-lock signoff-function-slice signoff-function-top
+
+signoff-lock:
 	signoff lock
-	signoff run signoff/lattice_slice.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_lattice_slice
-	signoff run signoff/ivs_engine.toml --only $(SIGNOFF_CI) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_ivs_engine
 
-test: model-test units bench fourstate signoff-function flow-ci equiv
+signoff-function-slice:
+	signoff run signoff/$(SLICE).toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_SLICE) --out $(BUILD)/signoff/ci_$(SLICE)
+
+signoff-function-top:
+	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_TOP) --out $(BUILD)/signoff/ci_$(TOP)
+
+# PARTS
+# $(call ci_part,PART,TARGETS[,PARTS NEEDED])
+# A part runs its targets in a make of its own with one job, since the layout,
+# simulation and sign-off tools choose their own thread counts. A part always
+# ends without error and leaves its verdict in CI_DIR/PART.status, so the
+# other parts still run after a failure. A part is skipped when a part that it
+# needs did not pass. Make's output sync prints each part's log in one piece
+# when the part ends.
+ifeq ($(CI_DRY),)
+define ci_part
+	@skip=; \
+	for need in $(3); do grep -qx passed $(CI_DIR)/$$need.status 2>/dev/null || skip=$$need; done; \
+	if [ -n "$$skip" ]; then echo "skipped, $$skip did not pass" > $(CI_DIR)/$(1).status; exit 0; fi; \
+	begin=$$(date +%s); origin=$$(cat $(CI_DIR)/start); \
+	$(MAKE) -j1 --no-print-directory $(2) > $(CI_DIR)/$(1).log 2>&1 && result=passed || result=FAILED; \
+	end=$$(date +%s); \
+	echo "$$result" > $(CI_DIR)/$(1).status; \
+	echo "$$((begin - origin)) $$((end - origin))" > $(CI_DIR)/$(1).time
+	@echo "==== $(1): $$(cat $(CI_DIR)/$(1).status), make $(2)"; \
+	if [ -f $(CI_DIR)/$(1).log ]; then grep -v 'forced in submake' $(CI_DIR)/$(1).log; fi; \
+	echo "==== $(1): $$(cat $(CI_DIR)/$(1).status)$$(awk '{ printf ", %d s, from %d s to %d s", $$2 - $$1, $$1, $$2 }' $(CI_DIR)/$(1).time 2>/dev/null)"
+endef
+else
+define ci_part
+	+@echo "==== $(1): make $(2)$(if $(3), (after $(3)))"
+	+$(MAKE) -j1 --no-print-directory $(2)
+endef
+endif
+
+# Function checks. The top's run starts at once, and the model tests, the
+# benches and the slice's run follow one another on the remaining cores.
+CI_PARTS := lock function-top model units bench fourstate function-slice
+
+ci-lock:
+	$(call ci_part,lock,signoff-lock)
+
+ci-function-top:
+	$(call ci_part,function-top,signoff-function-top)
+
+ci-model:
+	$(call ci_part,model,model-test)
+
+ci-units: ci-model
+	$(call ci_part,units,units)
+
+ci-bench: ci-units
+	$(call ci_part,bench,bench)
+
+ci-fourstate: ci-bench
+	$(call ci_part,fourstate,fourstate)
+
+ci-function-slice: ci-fourstate
+	$(call ci_part,function-slice,signoff-function-slice)
+
+# Layout. One layout session at a time on THREADS threads, the slice first
+# and the top once the slice's views exist; the top's synthesis runs beside
+# the slice's layout. Sign-off's early check of each level starts when that
+# level is placed, and each equivalence proof when its level is final.
+CI_PARTS += kit place-slice synth-top route-slice early-slice equiv-slice place-top early-top route-top \
+            equiv-top layout-checks
+
+ci-kit:
+	$(call ci_part,kit,kit)
+
+ci-place-slice: ci-kit
+	$(call ci_part,place-slice,synth-slice place-slice,kit)
+
+ci-synth-top: ci-kit
+	$(call ci_part,synth-top,synth-top,kit)
+
+ci-route-slice: ci-place-slice
+	$(call ci_part,route-slice,final-slice views-slice,place-slice)
+
+ci-early-slice: ci-place-slice
+	$(call ci_part,early-slice,early-slice,place-slice)
+
+ci-equiv-slice: ci-route-slice
+	$(call ci_part,equiv-slice,equiv-slice,route-slice)
+
+ci-place-top: ci-route-slice ci-synth-top
+	$(call ci_part,place-top,place-top,route-slice synth-top)
+
+ci-early-top: ci-place-top
+	$(call ci_part,early-top,early-top,place-top)
+
+ci-route-top: ci-place-top
+	$(call ci_part,route-top,final-top,place-top)
+
+ci-equiv-top: ci-route-top
+	$(call ci_part,equiv-top,equiv-top,route-top)
+
+ci-layout-checks: ci-route-top
+	$(call ci_part,layout-checks,check-withdrawn check-floorplan check-vt check-slack check-drc,route-slice route-top)
+
+# RUN AND SUMMARY
+.PHONY: test ci-parts ci-summary $(addprefix ci-,$(CI_PARTS))
+ci-parts: $(addprefix ci-,$(CI_PARTS))
+
+test:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@$(MAKE) --no-print-directory $(if $(CI_DRY),-j1,-k -j $(CI_JOBS) --output-sync=target) ci-parts; \
+	$(MAKE) --no-print-directory ci-summary
+
+# Every part must have passed; a missing verdict counts as a failure.
+ci-summary:
+	@failed=0; origin=$$(cat $(CI_DIR)/start); \
+	echo "CI summary, $$(( $$(date +%s) - origin )) s in all"; \
+	for part in $(CI_PARTS); do \
+	  status=$$(cat $(CI_DIR)/$$part.status 2>/dev/null || echo "no verdict"); \
+	  times=$$(awk '{ printf "%5d s  from %5d s to %5d s", $$2 - $$1, $$1, $$2 }' $(CI_DIR)/$$part.time 2>/dev/null); \
+	  printf '  %-15s %-8s %s\n' $$part "$${status%%,*}" "$$times"; \
+	  case "$$status" in passed) ;; *) failed=$$((failed + 1)); echo "    $$status$$(test -f $(CI_DIR)/$$part.log && echo ", log $(CI_DIR)/$$part.log")" ;; esac; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "CI FAILED: $$failed of $(words $(CI_PARTS)) parts"; exit 1; fi; \
+	echo "CI PASSED: $(words $(CI_PARTS)) parts"

@@ -7,5 +7,3 @@ model-vectors:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
-
-test: model-test
