@@ -187,6 +187,16 @@ this file.
      - 0, deck clean
      - 16,861 (sign-off's cell area)
      - 896cf21, SIGNOFF PASS, see 2026-12-21-top-grid
+   * - project checks on bad inputs
+     - both
+     - checks only
+     -
+     -
+     -
+     -
+     -
+     -
+     - aedb57d, each check fails on its bad copy, see 2026-12-21-check-failures
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
