@@ -170,14 +170,16 @@ early-top:
 # Both levels to GDS, then the whole sign-off of the slice and of the top, one
 # after the other (the top's reads the slice's run), then the project's own
 # checks on the final stage. Every check runs; the target fails if any did.
+# SIGNOFF_FLAGS=--release applies the release bars.
 PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn fourstate scan-shift flat-timing equiv
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) --no-print-directory gds-slice gds-top
 	@status=0; \
-	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory SLACK_STAGE=final SCAN_STAGE=final CHECK_STAGE=final \
 	  $(PROJECT_CHECKS) || status=1; \
 	exit $$status
