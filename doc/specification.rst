@@ -390,8 +390,9 @@ Clock gates (ICGx1 with its test enable on ``scan_en``), SRAMs and
 synchronizers stand behind wrappers. Each gate's enable includes its domain's
 synchronized reset, so every gated register sees its reset.
 
-Full scan uses SDFH at both levels: eight chains in each slice and eight in
-the top's own logic, 40 in all, at the top's west ports. The scan ports are
+Full scan uses SDFH at both levels: eight chains in each slice, each
+continued by a segment of top flops, seven chains of top flops alone and one
+of ``apb_clk`` flops, 40 in all, at the top's west ports. The scan ports are
 declared in the RTL and tied off until insertion.
 
 Lattice slice
@@ -557,20 +558,37 @@ Clocks
 tree at the top, which reaches the four slices' ``core_clk`` pins and the
 top's own registers. Each slice builds its own tree from its pin, and the
 top's tree is balanced against the slices' insertion delay from their timing
-views. ``apb_clk`` drives the APB register file and its side of the crossings
+views. The four context memories are sinks of the same balanced tree at the
+registers' insertion delay: each has a leaf buffer of its own at its clock
+pin, fed from the net that feeds the nearest leaf of plain registers. A
+memory clocked after its registers needs hold buffers on its inputs (50 ps
+of hold), and those registers also start the secant's and the set-up's long
+paths, so the buffers cost setup there. ``apb_clk`` drives the APB register file and its side of the crossings
 only. The final timing check is flat across both levels.
 
 Scan
 ~~~~
 
-Each slice has eight chains of 737 or 738 flops. The top has eight chains of
-its own: seven of 2,609 or 2,610 ``core_clk`` flops and one of the 403
-``apb_clk`` flops, so no chain crosses a clock domain. All 40 chains come out
-at the top's west ports, and the top's long chains set the shift time (about
-26 us at 100 MHz). Lengths are balanced within each level and clock. Chains of
-equal length across the levels (about 1,074 flops) would need a segment of
-top flops ahead of each slice chain, and the top would then keep no chains of
-its own, so we keep the plan's split and accept the longer shift.
+Each slice has eight chains of 737 or 738 flops. The top's 18,270
+``core_clk`` flops are shared out so that all 39 ``core_clk`` chains hold
+about the same count. There are 41,886 ``core_clk`` flops in all (32 x
+737.6 in the slices and 18,270 in the top), so the target is about 1,074 a
+chain.
+
+- Each of the 32 slice chains continues at the top from the slice's
+  ``scan_out`` pin through a segment of about 336 top flops to its top port.
+- Seven chains of about 1,074 top flops alone run on ports 32 to 38.
+- The 403 ``apb_clk`` flops form chain 39, so no chain crosses a clock domain.
+
+Every ``core_clk`` chain holds 1,073 or 1,074 flops, so a pattern load takes
+about 10.7 us at 100 MHz (it was 26 us with the top's chains kept apart). The
+segments are cut along x in the order of their chains' heads, so each starts
+at its slice's pin, and the top's own chains take the centre column. They
+hang behind the slices rather than ahead of them, so that each slice's
+``scan_in`` stays on its top port as in the RTL and the slices' pins carry
+the same functional signals in both netlists. The shift path from a slice's
+last flop to the first top flop of its segment crosses the boundary like any
+port path, and is timed in the shift mode at both levels and flat.
 
 Size
 ----
