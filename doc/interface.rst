@@ -274,16 +274,65 @@ configuration register until the core holds the written values.
      - 0
      - largest feedback latency seen since the core reset, in cycles
 
-The counters wrap at 2^32. The five counters cross to the APB domain together
-as one snapshot, so that CYCLES and PRICINGS read in one snapshot belong to
-the same cycle. A snapshot is at most 40 APB cycles old. The counter
-registers keep their last snapshot while the core is in reset, and follow the
-cleared counters from the first snapshot after it ends. An APB reset clears
-them until the next snapshot arrives.
+The counters wrap at 2^32. Feedback latency is counted from the cycle in
+which a slice drives ``root_valid`` to the cycle in which that slot's next
+``trial_valid`` reaches the slice's port.
 
-Feedback latency is counted from the cycle in which a slice drives
-``root_valid`` to the cycle in which that slot's next ``trial_valid`` reaches
-the slice's port.
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+The five counters cross to the APB domain together as one snapshot, so that
+CYCLES and PRICINGS read in one snapshot belong to the same cycle. While both
+domains are out of reset, the core takes a snapshot and the counter registers
+load it every 27 APB cycles, exactly. A read returns the snapshot that the
+registers hold in its setup phase, so reads whose setup phases lie between
+two loads return the same values. A snapshot is at most 40 APB cycles old.
+
+Each interval is made up of three steps of the snapshot handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - APB cycles
+     - Set by
+   * - the registers hold the loaded snapshot, with the acknowledge high
+     - 24
+     - the register file's hold count
+   * - the acknowledge's fall reaches the core, which takes the next
+       snapshot and raises its request, and the first flop of the APB
+       synchronizer captures it
+     - 1
+     - the core's two-flop synchronizer and request flop, three ``core_clk``
+       cycles (four when the first flop resolves late), 2.8 to 3.7 ns
+   * - the second flop of the APB synchronizer, then the load
+     - 2
+     - the APB two-flop synchronizer
+
+The hold is the register file's own, and the other three cycles follow from
+the handshake's synchronizers. The request's fall after each load crosses in
+the same way within the hold and does not lengthen the interval.
+
+The minimum of 27 APB cycles holds at any ratio of the clocks, because every
+step waits for the one before it. For a ``core_clk`` period Tcore of up to
+five APB periods Tapb, the maximum is 26 + ceil(4 Tcore / Tapb) APB cycles,
+which is 27 while four ``core_clk`` periods fit in one ``apb_clk`` period.
+The specified clocks (3.7 ns against 10 ns) meet this at any phase between
+them, so the interval does not depend on the ratio.
+
+Around a reset the interval is not kept:
+
+- No snapshot is taken while the core is in reset, and the counter registers
+  keep their last snapshot. A snapshot taken in the cycles before the reset
+  asserts can still be loaded up to 3 APB cycles after it.
+- The first snapshot taken after the core leaves reset carries the cleared
+  counters. It is loaded at most 27 APB cycles after the core leaves reset,
+  which is at most 28 APB cycles after ``core_rst_n`` rises, and the
+  27-cycle interval applies from that load on.
+- An APB reset clears the counter registers until the next snapshot arrives,
+  within 3 APB cycles after the APB domain leaves reset. The interval from
+  the last load before an APB reset to the first after it can be shorter
+  than 27.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
