@@ -66,7 +66,7 @@ flat-timing: $$(FLAT_TOP_NETLIST) $$(FLAT_TOP_SPEF) $$(FLAT_SLICE_NETLIST) $$(FL
 	    else \
 	      result=FAILED; status=1; \
 	    fi; \
-	    grep -h -E '^(flat timing|Error)' $(FLAT_DIR)/$${mode}_$$corner.log; \
+	    grep -h -E '^(flat timing|clock arrivals|  u_|Error)' $(FLAT_DIR)/$${mode}_$$corner.log; \
 	    echo "flat-timing $$mode $$corner: $$result, $$(( $$(date +%s) - start )) s, log $(FLAT_DIR)/$${mode}_$$corner.log, paths $(FLAT_DIR)/$${mode}_$$corner.txt"; \
 	  done; \
 	done; \
