@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-readback
+.PHONY: handoff handoff-readback check-south-pins south-pin-table
 
 # Prerequisites below name the level by the stem.
 .SECONDEXPANSION:
@@ -115,3 +115,16 @@ $(READBACK_DIR)/$(1)-$(2)-$(3).txt: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(
 	@cat $$@
 endef
 $(foreach session,$(readback_sessions),$(eval $(call readback_session,$(word 1,$(subst -, ,$(session))),$(word 2,$(subst -, ,$(session))),$(word 3,$(subst -, ,$(session))))))
+
+# SOUTH PINS
+# The placed order of the south edge against the neighbour's list, read from
+# the DEF as it stands, so the check never starts a layout stage. SOUTH_DEF
+# can name another DEF, to see the check fail.
+SOUTH_DEF ?= $(BUILD)/$(TOP)/final.def
+
+check-south-pins:
+	$(PYTHON) scripts/south_pin_table.py --def $(SOUTH_DEF) --order flow/$(TOP)/south_pins.txt
+
+# The pin table of the integration notes, written from the same DEF.
+south-pin-table:
+	$(PYTHON) scripts/south_pin_table.py --def $(SOUTH_DEF) --order flow/$(TOP)/south_pins.txt --table doc/south_pins.rst
