@@ -12,7 +12,7 @@ CI_DRY   := $(findstring n,$(firstword x$(MAKEFLAGS)))
 # layout leaves. The slice's run follows the benches on the remaining cores.
 SIGNOFF_CI          ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS_SLICE ?= 4
-FUNCTION_JOBS_TOP   ?= 7
+FUNCTION_JOBS_TOP   ?= 8
 
 .PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top
 signoff-function: signoff-lock signoff-function-slice signoff-function-top
