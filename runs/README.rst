@@ -187,6 +187,16 @@ this file.
      - 0, deck clean
      - 16,861 (sign-off's cell area)
      - 896cf21, SIGNOFF PASS, see 2026-12-21-top-grid
+   * - hand-off views read back
+     - both
+     - hand-off views
+     - slice +23.7, top +20.5, as in sign-off
+     - 0
+     - slice +7.1 (FF), top +5.4 (FF), as in sign-off
+     -
+     -
+     -
+     - e434ffb on the layouts of ad69a71 and 896cf21, see 2026-12-21-handoff-readback
    * - project checks on bad inputs
      - both
      - checks only
