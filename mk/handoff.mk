@@ -31,7 +31,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 # PARASITICS
 # Sign-off's own extraction of the layout that it judged, for each corner.
-$(HANDOFF_DIR)/%.spef: $(SIGNOFF_DIR)/$$(word 1,$$(subst /, ,$$*))/parasitics/$$(lastword $$(subst _, ,$$*)).spef
+$(HANDOFF_DIR)/%.spef: $(SIGNOFF_DIR)/$$(word 1,$$(subst /, ,$$*))/parasitics/$$(lastword $$(subst _, ,$$*)).spef \
+    $(HANDOFF_DIR)/$$(word 1,$$(subst /, ,$$*))/$$(word 1,$$(subst /, ,$$*))_signoff.json
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -64,9 +65,11 @@ $(HANDOFF_DIR)/%.gds: $(BUILD)/$$(notdir $$*)/final.gds
 	cp $< $@
 
 # SIGN-OFF REPORT
-# report.json of the level's last whole run, and its verdict lines.
-$(HANDOFF_DIR)/%_signoff.json: $(SIGNOFF_DIR)/$$(notdir $$*)/report.json
+# report.json of the level's last whole run, and its verdict lines. The run
+# must have judged the final DEF that stands in the build folder.
+$(HANDOFF_DIR)/%_signoff.json: $(SIGNOFF_DIR)/$$(notdir $$*)/report.json $(BUILD)/$$(notdir $$*)/final.def scripts/signoff_verdict.py
 	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/signoff_verdict.py --layout build/$(notdir $*)/final.def=$(BUILD)/$(notdir $*)/final.def $< > /dev/null
 	cp $< $@
 
 $(HANDOFF_DIR)/%_signoff.txt: $(HANDOFF_DIR)/%_signoff.json scripts/signoff_verdict.py
