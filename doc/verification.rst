@@ -16,6 +16,9 @@ Testbench runs
 
 Each bench has its own runs, chosen by ``+test=NAME``. All runs together stay
 under the command's 40 s, because mutants repeat them many times.
+With the snapshot refresh monitor of commit 51d5067, the eight top runs took
+19.1 s together in ``make bench-top``, and the workload run still printed
+``pricing_cycles`` 2181 and ``feedback_cycles`` 45, as before.
 
 .. list-table:: Top (``tb/ivs_engine_tb.sv``)
    :header-rows: 1
@@ -32,14 +35,16 @@ under the command's 40 s, because mutants repeat them many times.
      - two core resets in mid-traffic in a cycle with both handshakes high and
        an APB access under way, handshakes low from the second edge, the
        configuration fetched again and counters cleared, then three quiet
-       resets, each followed by one lone root (below)
+       resets, each followed by the first snapshot's load and one lone root
+       (below)
    * - ``apb_reset``
      - an APB reset during an access and with quotes in flight, an access held
        through it, reset values, the new tolerance reaching the core
    * - ``apb``
      - every register: reset values, read-write bits, address bits 1:0,
        ``pslverr`` on read-only and unmapped addresses, STATUS bit 0, CYCLES
-       against ``core_clk``
+       against ``core_clk``, and the counter registers polled during traffic
+       for the snapshot refresh (below)
    * - ``limits``
      - the bounds, the volatility floor, both bracket ends, exact limits,
        RANGE quotes, MAXITER at tolerance 0, a narrow bracket
@@ -80,31 +85,115 @@ step of the budget in the specification has a fixed cycle count, so the three
 values must be equal, and a lone root needs none of the 14 queueing cycles,
 so each must be at most 50. All three read 45.
 
+Snapshot refresh
+~~~~~~~~~~~~~~~~
+
+Every read of a counter register in every run passes through a monitor in
+the bench's APB model, which holds it to the refresh rule of the interface
+(27 APB cycles between loads). A read returns the snapshot held in its setup
+phase, so a change of value places a load between the setup edges of the last
+read of the old value and the first read of the new one. For two successive
+changes of one register the monitor fails when the load interval must have
+been shorter than 27, and for CYCLES, which changes at every load, also when
+it must have been longer than 27 or when CYCLES has not changed 27 cycles
+after its last change. Where no load can have been missed, the CYCLES values
+of the two snapshots give their distance in ``core_clk`` cycles, which must
+lie within two cycles of 27 APB cycles (288.2 cycles). Reads set up within 3
+APB cycles of either reset start the monitor afresh.
+
+The ``apb`` run polls CYCLES, PRICINGS, CYCLES and FEEDBACK_MAX back to back
+while eight quotes are priced, and requires at least 20 checked refreshes and
+a change of PRICINGS and of FEEDBACK_MAX. After each quiet core reset of the
+``core_reset`` run, CYCLES is read back to back until it shows a snapshot
+taken after the release, whose load must lie within 28 APB cycles of
+``core_rst_n`` rising.
+
+.. list-table:: Refresh as measured (``make bench-top``, commit 51d5067)
+   :header-rows: 1
+
+   * - Run
+     - Refreshes checked
+     - First reads of successive CYCLES values
+     - Snapshots apart
+   * - ``workload``
+     - 245
+     - 27 APB cycles in every case
+     - 288 to 289 ``core_clk`` cycles
+   * - ``apb``
+     - 21
+     - 24 to 30 APB cycles (one read of CYCLES in every 6 cycles)
+     - 288 to 289 ``core_clk`` cycles
+   * - ``core_reset``
+     - 29
+     - not measured (sparse reads)
+     - 288 to 289 ``core_clk`` cycles
+
+The three quiet core resets showed their first snapshot loaded 8 to 10, 14 to
+16 and 17 to 19 APB cycles after ``core_rst_n`` rose. In the ``apb`` run
+PRICINGS changed 15 times while polled and FEEDBACK_MAX once.
+
+The check was seen to fail on the correct RTL with narrowed limits, in a
+scratch copy of the bench that took them from plusargs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and limit
+     - First error
+   * - ``workload``, at most 26
+     - successive snapshots 288 core_clk cycles apart, outside 27 to 26
+       apb_clk cycles
+   * - ``workload``, at most 24
+     - CYCLES still 569, 24 apb_clk cycles after its last refresh
+   * - ``workload``, at least 30
+     - register 020 refreshed within 29 apb_clk cycles of its last refresh,
+       at least 30 expected
+   * - ``apb``, at least 28
+     - successive snapshots 288 core_clk cycles apart, outside 28 to 27
+       apb_clk cycles
+   * - ``core_reset``, first load by 7
+     - first snapshot after the core reset loaded after edge 7 from the
+       release, by 7 expected
+
 Mutants
 -------
 
 The command draws 30 mutants over all modules and 20 more in control logic
-(``signoff run signoff/NAME.toml --only mutants -j 6``). The table gives the
-survivors of the top from runs before and after the lone-root rounds were
-added, and of the slice, whose bench did not change and whose run after gave
-the same two.
+(``signoff run signoff/NAME.toml --only mutants``). The latest run of the top
+is ``signoff run signoff/ivs_engine.toml --only bench,mutants -j 4`` on
+commit 51d5067, the first with the snapshot refresh check. The table gives
+its survivors beside those of two earlier runs of the top, before and after
+the lone-root rounds were added. The slice's two survivors come from its own
+run, whose bench did not change and which was not run again.
 
 .. list-table:: Survivors
    :header-rows: 1
-   :widths: 40 10 10 40
+   :widths: 36 9 9 9 37
 
    * - Mutant
-     - Before
-     - After
+     - Before lone root
+     - Before refresh check
+     - 51d5067
      - Effect at the ports
    * - ``ivs_feedback.sv:593``, ``stamp_q[42]`` (slot 5, bit 2) stuck at 1
      - survived
      - caught
+     - caught
      - FEEDBACK_MAX 4 low when the root arrives with bit 2 of the cycle
        clear (the lone-root rounds read 45, 45 and 41 in the ``core_reset``
        run with this mutant on)
+   * - ``ivs_config_sync.sv:114``, bit 0 of the snapshot hold's decrement
+       stuck at 0
+     - survived
+     - survived
+     - caught
+     - the counter registers load every 16 APB cycles instead of 27 (the
+       ``apb`` run printed "register 020 refreshed within 17 apb_clk cycles
+       of its last refresh, at least 27 expected" and snapshots 170 and 171
+       ``core_clk`` cycles apart)
    * - ``ivs_divider_seq.sv:24``, bit 0 of the count stuck at 0 in its
        decrement (constants unit)
+     - survived
      - survived
      - survived
      - none
@@ -112,13 +201,11 @@ the same two.
        unit)
      - survived
      - survived
+     - survived
      - none
    * - ``ivs_divider_bank.sv:80``, bit 1 of unit 3's count stuck at 1 in its
        decrement (set-up)
      - survived
-     - survived
-     - none
-   * - ``ivs_constants.sv:108``, the end-of-run test inverted for ``out_hi``
      - survived
      - survived
      - none
@@ -126,39 +213,49 @@ the same two.
        gate
      - survived
      - survived
+     - survived
      - none
    * - ``ivs_spine.sv:124``, reset term inverted in slice 2's root boundary
        clock gate
      - survived
      - survived
+     - survived
      - none
-   * - ``ivs_config_sync.sv:114``, bit 0 of the snapshot hold's decrement
-       stuck at 0
-     - survived
-     - survived
-     - the counter registers change every 15 to 18 APB cycles instead of 27,
-       inside the interface's bound
    * - ``ivs_egress.sv:196``, ``write_here`` of queue entry 7 stuck at 1
      - survived
      - survived
+     - survived
      - ``result_data`` while ``result_valid`` is low
+   * - ``ivs_constants.sv:108``, the end-of-run test inverted for ``out_hi``
+     - survived
+     - survived
+     - not drawn
+     - none
    * - ``lattice_slice.sv:57``, no reset term in the trial register's clock
-       gate
+       gate (slice run)
      - survived
      - survived
+     - not run
      - none
    * - ``slice_seed.sv:217``, the step register written with every power
-       (slot 1)
+       (slot 1, slice run)
      - survived
      - survived
+     - not run
      - none
 
-In the top's draw of 50, 27 of the 30 general mutants were caught before and
-28 after (2 proved equivalent), and 14 of the 20 in control logic both times
-(1 proved equivalent, 2 set aside by the command's rule). The slice's bench
-catches 29 of 30 and 19 of 20.
+In the top's draw on 51d5067, 28 of the 30 general mutants were caught (2
+proved equivalent), and 16 of the 20 in control logic (1 proved equivalent, 2
+set aside by the command's rule). The run printed ``mutants_percent``
+93.333 and ``control_mutants_percent`` 80, against 28 of 30 and 14 of 20 (70)
+in the run before the refresh check. Of the two more caught in control logic,
+one is the snapshot hold, caught by the new check in the ``apb`` run. The
+draw is not the same as in the earlier runs, and ``ivs_constants.sv:108`` is
+not in it, so the other one comes from the draw and not from a test. The
+slice's bench catches 29 of 30 and 19 of 20.
 
-We found no port-visible effect for the remaining survivors:
+We found no port-visible effect for the remaining survivors, so no test can
+catch them:
 
 - Both dividers run on while their count is off, but their quotient is read
   exactly at the fixed latency after each start, when the mutant holds the
@@ -174,19 +271,15 @@ We found no port-visible effect for the remaining survivors:
   register and the slice's trial register feed registers that are always
   written before they are read. Run through the four-state simulation with
   the reset term removed, each gave no unknown output and the same results.
+  With the spine's reset term inverted the boundary register loads in every
+  cycle, but the arrival register behind it takes it only in the cycle after
+  ``root_valid``, when it holds the same root.
 - Entry 7 of the result queue takes the push word instead of itself only
   when it lies beyond the count. The stale word can reach ``result_data``,
   but only while ``result_valid`` is low, where the interface defines no
   value.
 - The slice's step register is also written with u^2 to u^16 during the seed
   unit's run, but the slot is idle then, and its last write is the step.
-- The snapshot hold falls from 24 to 13 APB cycles, so the counter registers
-  change more often. Polling CYCLES back to back in a scratch copy of the
-  bench saw a change every 27 APB cycles without the mutant and every 15 to
-  18 with it. The interface bounds only the age of a snapshot (40 APB
-  cycles), which both meet, and gives no time for which a snapshot stays.
-  With a stated shortest stay, such as 20 APB cycles, a check could catch
-  this mutant.
 
 Four-state simulation
 ---------------------
@@ -267,6 +360,14 @@ What was not run
   The shift simulation takes about 6 minutes for both levels.
 - The four-state bench covers start-up, one core reset and one APB reset,
   not the whole traffic of the main bench.
+- The first snapshot after an APB reset (within 3 APB cycles after the APB
+  domain leaves reset) and the age of a snapshot (at most 40 APB cycles) are
+  not checked by the monitor. The ``apb_reset`` run first reads the counters
+  after the reset values and the configuration transfer have been checked.
+- The refresh interval is simulated at the specified clocks only, where the
+  synchronizers' first flops never resolve late. FEEDBACK_MAX changed once
+  while polled, so only CYCLES and PRICINGS had an interval checked between
+  two of their own changes.
 - The simulator warns that ``ivs_exp2`` writes ``exponent``,
   ``fraction_high`` and ``g`` from two ``always_ff`` blocks (element 1 in one,
   the others in another), which the language does not allow for
