@@ -125,7 +125,7 @@ taken after the release, whose load must lie within 28 APB cycles of
      - 288 to 289 ``core_clk`` cycles
    * - ``core_reset``
      - 29
-     - not measured (sparse reads)
+     - 6 to 35 APB cycles (reads of CYCLES up to 26 cycles apart)
      - 288 to 289 ``core_clk`` cycles
 
 The three quiet core resets showed their first snapshot loaded 8 to 10, 14 to
