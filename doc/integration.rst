@@ -1,34 +1,328 @@
 Integration notes
 =================
 
-These notes are for the accelerator team that places eight ``ivs_engine``
-instances. The ports, words and registers are given in :doc:`interface`.
+``ivs_engine`` is a hardened block of about 108,000 um2 that solves implied
+volatilities for a stream of American option quotes. The accelerator carries
+eight of them. Each engine holds four ``lattice_slice`` partitions in a row
+along its north side, the four 256x128 context memories, and the top logic in
+the south band and the centre column. These notes give what the parent needs
+to place, power, clock and time eight engines. The ports, words and registers
+are given in :doc:`interface`.
 
-Placement and pins
-------------------
+Unless a figure names another run, it comes from the last whole sign-off of
+each level: the slice on the layout of commit ad69a71 and the top on the
+layout of commit 896cf21, both SIGNOFF PASS.
 
-The block is a rectangle of about 2:1, fixed at RTL freeze. Both wide streams
-and the clocks are on the south edge, in the order of the quote-staging
-neighbour, which the floorplan reads from ``flow/ivs_engine/south_pins.txt``
-(west to east). The APB and scan pins are on the west edge. The block routes
-signals on M1 to M7. M8 and M9 carry power only, and the block expects one VDD
-and one VSS bump site in every 50 um by 50 um tile of its area, each on a
-16 um square pad over the M9 straps (VSS columns at x = 13.86 um and VDD at
-38.86 um in each tile, counted from the die's west edge).
+Outline and pins
+----------------
+
+The block is a rectangle of 464.886 um by 232.470 um (108,072 um2), fixed at
+RTL freeze. Signals route on M1 to M7, and M8 and M9 carry power only. The
+abstract blocks M1 to M9 over the whole block, so the parent routes nothing
+across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+   * - South
+     - quote stream (west half), ``core_clk``, ``apb_clk``, ``core_rst_n``,
+       result stream (east half)
+     - M5
+     - 391
+   * - West
+     - APB, ``apb_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[39:0]``,
+       ``scan_out[39:0]``
+     - M4
+     - 164
+   * - North, east
+     - none
+     -
+     - 0
+
+The south pins follow the quote-staging neighbour's order, west to east,
+which the floorplan reads from ``flow/ivs_engine/south_pins.txt``. The table
+at the end of these notes lists every south pin with its layer and x. Bits
+127 to 103 of ``result_data`` are reserved and driven low, so the Liberty
+view gives them no arc.
+
+Power and bumps
+---------------
+
+The block expects one VDD and one VSS bump site in every 50 um by 50 um tile
+of its area, each on a 16 um square pad over the three M9 straps of its net.
+The pads are centred at these points, counted from the die's south-west
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - x (um)
+     - y (um)
+   * - VDD
+     - 38.86 + 50 k, k = 0 to 8
+     - 25, 75, 125, 175 and 216.2
+   * - VSS
+     - 13.86 + 50 k, k = 0 to 8
+     - 25, 75, 125, 175 and 207.0
+
+That is 45 pads of each net. The 15 um strip east of the last whole tile has
+no bump.
+
+On the sustained workload (the top bench's ``workload`` run) the engine draws
+364.7 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 355.8 mW
+is in the macros. This is an estimate, because each 128x64 memory is taken to
+draw 1.5 mW and each 256x128 memory 3.0 mW, and the activity comes from a run
+without cell delays, so glitch power is left out. Each slice counts with the
+82.94 mW of its own sign-off run, which is the slice bench's ``single`` run
+and not the sustained one. Eight engines draw about 2.92 W.
+
+The static drop budget is 3% a rail. The specification (Layers and power)
+shares it as 2.0% for the top grid and 1.0% within a slice, and a register in
+a slice sees both drops. The figures below rest on the same memory power, so
+they are estimates as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top grid
+     - Slice
+     - Engine, top plus slice
+     - Left of 3%
+   * - VDD
+     - 1.762% (12.3 mV at ``u_slice2``)
+     - 0.521% (3.65 mV)
+     - 2.283%
+     - 0.717% (5.0 mV)
+   * - VSS
+     - 1.553% (10.9 mV at ``u_slice1``)
+     - 0.514% (3.6 mV)
+     - 2.067%
+     - 0.933% (6.5 mV)
+
+The engine's analysis takes the bump sites as ideal supplies. The parent's
+grid, package and bumps may therefore drop at most 0.72% of VDD (5.0 mV at
+0.70 V) and 0.93% of VSS at the engine's bump sites. Note that by budget
+alone the two levels could use the whole 3%, so this margin holds only for
+the layouts named above and must be taken again from each new sign-off.
 
 Clocks and resets
 -----------------
 
-- ``core_clk`` (937 ps) enters at the south edge and is the eighth of the
-  LPDDR5X-8533 rate that feeds the quote stream. ``apb_clk`` (10 ns) is
-  asynchronous to it.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Requirement
+   * - ``core_clk``
+     - 937 ps (functional), 10 ns (scan shift)
+     - 28 ps, 8 ps
+     - one eighth of the LPDDR5X-8533 rate that feeds the quote stream
+   * - ``apb_clk``
+     - 10 ns
+     - 28 ps, 8 ps
+     - asynchronous to ``core_clk``
+
+Sign-off times both clocks with this uncertainty. Every input is timed as
+driven by ``BUFx4_ASAP7_75t_L`` and every output as loaded with 10 fF.
+
+Clock insertion delay, as the mean of the registers' early and late arrival
+(sign-off's clocks figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - top ``core_clk`` registers
+     - 367.4 ps
+     - 273.2 ps
+     - 220.3 ps
+   * - top ``apb_clk`` registers
+     - 262.8 ps
+     - 193.5 ps
+     - 154.3 ps
+   * - slice registers, from the slice's ``core_clk`` pin
+     - 226.8 ps
+     - 170.9 ps
+     - 139.3 ps
+
+The top's tree reaches the four slices' pins at 129.9 to 136.2 ps (SS, late,
+the clock stage's report of the top with estimated wires), so a slice
+register sees about 360 ps from the engine's pin at SS, close to the top's
+own registers. The port registers of ``core_clk`` spread 26.1 ps about their
+mean at SS (at most 46.9 ps allowed), and those of ``apb_clk`` 2.0 ps.
+
 - Both resets are asynchronous inputs, synchronized inside the block. Either
   may be asserted alone. A core reset loses every quote in flight, which the
   neighbour must offer again. An APB reset returns the configuration to its
   reset values.
+- In the functional mode the reset pins are bounded to one ``core_clk``
+  period from the pin, with no hold check, because they enter two-flop
+  synchronizers.
 - In scan mode (``scan_mode`` high) the reset pins act directly, and
   ``scan_en`` selects shift. The 40 chains run from ``scan_in[39:0]`` to
-  ``scan_out[39:0]`` at 100 MHz.
+  ``scan_out[39:0]`` at 100 MHz. Chain 39 holds the ``apb_clk`` flops.
+
+Port budgets
+------------
+
+A budget is the outside delay that the engine's constraints allow, as a
+share of the port's own clock period. It counts from the mean clock arrival
+at the engine's registers, so the engine's insertion delay is charged to
+neither side. The minimum outside delay is zero throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Inputs
+     - Outputs
+   * - ``quote_valid``, ``quote_data``, ``quote_ready``
+     - functional and shift
+     - 40% (374.8 ps)
+     - 40% (374.8 ps)
+   * - ``result_valid``, ``result_data``, ``result_ready``
+     - functional and shift
+     - 40% (374.8 ps)
+     - 40% (374.8 ps)
+   * - ``apb_p*``
+     - functional and shift
+     - 50% of 10 ns
+     - 50% of 10 ns
+   * - ``scan_*``
+     - functional
+     - 10% (93.7 ps)
+     - 10% (93.7 ps)
+   * - ``scan_*``
+     - shift
+     - 50% of 10 ns
+     - 50% of 10 ns
+   * - ``core_rst_n``, ``apb_rst_n``
+     - shift
+     - 30% of 10 ns
+     -
+
+The stream and APB shares are the specification's targets (locked in
+``signoff/ivs_engine.limits.toml``), and the scan and reset shares are set in
+``signoff/ivs_engine.toml``. At the layout of 896cf21 the worst output path
+(``result_data[102]``) meets its budget with 146.2 ps to spare at SS.
+
+Hand-off views
+--------------
+
+``make handoff`` writes both levels' views under ``build/handoff/LEVEL``.
+It reads the final databases and the last whole sign-off run of each level
+from ``build/signoff/LEVEL``, so it must follow ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the layout, in which the memories are empty cells
+   * - ``LEVEL.lef``
+     - abstract, with the occupied layers blocked
+   * - ``LEVEL.v``
+     - netlist without taps, fill and decap
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
+     - timing model at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+       25 C), each from a session with that corner alone
+   * - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``, ``LEVEL_TT.spef``
+     - sign-off's extraction of the same layout, one set of RC rules for
+       every corner
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - each sign-off mode's constraints with the port delays resolved against
+       a register clock pin at that corner
+   * - ``LEVEL_signoff.json``, ``LEVEL_signoff.txt``
+     - the sign-off report and its verdict lines
+
+Timing through a context memory rests on its typical-only view, derated by
+10%, so those paths and the Liberty arcs that include them are estimates.
+The same holds for the slice's node banks. None of the worst paths quoted in
+these notes passes a memory.
+
+The Liberty views are written without the input driving cell, which would
+otherwise be counted into every arc from a clock pin. The SDC keeps it, as
+sign-off times the block. The port delays refer to the register clock pin
+nearest the mean arrival, which is a different register at each corner, so
+the SDC of the corner being timed must be used.
+
+In the shift mode, the stock ASAP7 sequential libraries give the clock gate's
+arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``. With
+``scan_en`` held high, the open timer then drops the rising clock through
+every gate, so the gated registers lose their clock and the ports whose
+delays refer to one of them go untimed. The slice's shift-mode setup at SS
+read 9,174.8 ps that way, against sign-off's 3,653.8 ps. The parent must read
+those libraries with the condition taken off that arc, as sign-off does and as
+``scripts/readback_liberty.py`` writes them.
+
+``make handoff-readback`` reads the views back in fresh sessions and fails
+when a slack differs from sign-off's by more than 1 ps or cannot be read. On
+the views of the layouts above, all 16 slacks (both levels, both modes,
+setup and hold at SS and FF) agreed within 0.31 ps. The top's setup at SS
+read 20.509 ps and its hold at FF 5.437 ps, as in sign-off. The record of
+that run is ``runs/2026-12-21-handoff-readback``.
+
+Withdrawn memory shape
+----------------------
+
+The memory release withdraws the 256x64 shape (``fakeram_256x64``), and no
+level may hold an instance of it. ``scripts/check_withdrawn.py`` counts it in
+netlists (``.v``), DEFs (``.def``) and macro lists (``.tsv``, macro name in
+the first tab-separated column), and fails on any instance or on a file it
+cannot read. The parent runs it on its own netlist, DEF and macro list:
+
+.. code-block:: sh
+
+   python3 scripts/check_withdrawn.py parent_macros.tsv parent.v parent.def
+
+On the hand-off netlists, the final DEFs of both levels and the run-time
+kit's list (layouts of ad69a71 and 896cf21), it printed::
+
+   ok   build/kit/macros.tsv: 0 of fakeram_256x64
+   ok   build/handoff/lattice_slice/lattice_slice.v: 0 of fakeram_256x64
+   ok   build/handoff/ivs_engine/ivs_engine.v: 0 of fakeram_256x64
+   ok   build/lattice_slice/final.def: 0 of fakeram_256x64
+   ok   build/ivs_engine/final.def: 0 of fakeram_256x64
+   withdrawn shape: PASS
+
+Throughput
+----------
+
+A slice must finish a 127-step pricing (8,256 node updates) in 2,200 cycles
+or fewer. On the sustained workload, with two quotes sharing each slice, the
+figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Cycles per 127-step pricing per slice
+     - Run
+   * - top bench, ``workload`` run
+     - 2,181 (2,180.4 over pricings 6 to 126), feedback 45 cycles
+     - ``make bench-top`` (run ``workload``) on the RTL of commit 1179a21
+   * - top bench in sign-off
+     - 2,181 (feedback 45 to 48 cycles)
+     - sign-off of the top, commit 896cf21
+   * - reference model
+     - 2,181.0 (next trial 48 or 62 cycles after the root)
+     - ``python3 -m model.study`` at commit 1179a21
+
+The bench and the model agree to the cycle, and the model derives its
+figure in :doc:`model` (Schedule).
 
 Bring-up
 --------
@@ -43,9 +337,21 @@ quote takes up to twelve pricings. The engine holds 256 quotes, eight of
 them in the lattice at a time, so the neighbour can offer quotes far faster
 than they retire and should keep ``quote_valid`` high while it has work.
 
-Hand-off views
---------------
+Regenerating the figures
+------------------------
 
-``make handoff`` writes the GDS, LEF, Liberty (per corner), netlist, SPEF and
-SDC of both levels under ``build/handoff/``. The withdrawn 256x64 macro does
-not appear at any level, which ``make check-withdrawn`` shows.
+After a new layout and sign-off, the figures above are taken again with:
+
+- ``make handoff handoff-readback`` for the views and the read-back,
+- ``make south-pin-table`` for the table below, and ``make check-south-pins``,
+- ``make check-withdrawn`` and the command above on the hand-off netlists,
+- ``make bench-top`` and ``python3 -m model.study`` for the cycle counts,
+- the new ``report.json`` of each level for power, IR drop, clock arrivals
+  and slacks.
+
+South-edge pin order
+--------------------
+
+West to east, as placed in the layout of 896cf21.
+
+.. include:: south_pins.rst

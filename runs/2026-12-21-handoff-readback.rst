@@ -30,8 +30,8 @@ view, at the first point of each table:
      - clock to output, two arcs
      - 684.1, 694.3 and 595.3, 615.3
    * - ``apb_clk`` to ``apb_prdata[0]``
-     - clock to output
-     - 381.0, 379.6
+     - clock to output, two arcs
+     - 381.0, 379.6 and 369.0, 367.3
    * - ``quote_valid``
      - setup, hold
      - 40.7, 75.5 and 231.2, 251.1
@@ -134,9 +134,12 @@ is the same with the gates' arcs as sign-off reads them. Slack in ps.
      - 9.307
      - 5.437
 
-All 16 slacks of the last run (two levels, two modes, setup and hold at SS
-and FF) agree within 0.303 ps, the largest being the top's setup at FF, and
-every loaded net had parasitics::
+Before the last fix ``make handoff-readback`` failed, with six of its 16
+slacks more than 1 ps from sign-off. All 16 slacks of the last run (two
+levels, two modes, setup and hold at SS and FF) agree within 0.303 ps, the
+largest being the top's setup at FF, and every loaded net had parasitics. The
+run was repeated with the same figures after the sign-off report's layout
+check of commit 552748e::
 
    top    func  SS setup 20.509 ps, hold 17.775 ps (sign-off 20.509, 17.775)
    top    func  FF hold 5.437 ps (sign-off 5.437)
