@@ -4,15 +4,15 @@
 .SECONDEXPANSION:
 
 # HAND-OFF
-# GDS, abstract, netlist, and for each corner Liberty, SPEF and the
-# constraints of each sign-off mode, with the last sign-off report, for both levels, under
-# build/handoff/LEVEL. The sign-off report is read from SIGNOFF_DIR, where the
-# last whole run of each level left it.
+# GDS, abstract and netlist, and for each corner Liberty, SPEF and the
+# constraints of each sign-off mode, with the last sign-off report, for both
+# levels under build/handoff/LEVEL. The report and the extraction come from
+# SIGNOFF_DIR, where the last whole sign-off run of each level left them.
 HANDOFF_DIR     := $(BUILD)/handoff
 HANDOFF_LEVELS  := lattice_slice ivs_engine
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES   := func shift
-SIGNOFF_DIR     := $(BUILD)/signoff
+SIGNOFF_DIR     ?= $(BUILD)/signoff
 corner_role_SS  := slow
 corner_role_FF  := fast
 corner_role_TT  := typical
@@ -94,7 +94,8 @@ readback_sessions := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 READBACK_ARCS := core_clk result_valid core_clk {result_data[0]} core_clk quote_ready core_clk quote_valid \
                  core_clk {quote_data[0]} core_clk result_ready apb_clk {apb_prdata[0]} apb_clk apb_psel
 
-handoff-readback: $(READBACK_DIR)/views.txt $(foreach session,$(readback_sessions),$(READBACK_DIR)/$(session).txt) scripts/compare_readback.py
+handoff-readback: $(READBACK_DIR)/views.txt $(foreach session,$(readback_sessions),$(READBACK_DIR)/$(session).txt) \
+    $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level)_signoff.json) scripts/compare_readback.py
 	$(PYTHON) scripts/compare_readback.py --tolerance-ps $(READBACK_TOLERANCE_PS) \
 	  $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(HANDOFF_DIR)/$(level)/$(level)_signoff.json) \
 	  $(foreach session,$(readback_sessions),$(READBACK_DIR)/$(session).txt)
