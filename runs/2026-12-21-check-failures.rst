@@ -193,6 +193,20 @@ its data pin, tied low in the shift cone:
 The top's run was made on the build folder only. Its bad cases would take
 about 5 minutes each and exercise the same trace and testbench.
 
+The scan part of the floorplan check was rewritten when the top's chains
+were balanced across the levels (runs/2026-12-21-scan-balance.rst): it now
+traces all 40 chains from the top's ports through the slices and holds every
+``core_clk`` chain of both levels to the same count within one flop. It
+passes on the rebalanced top of commit 9a7132f (``scan chains: [403, 1073,
+1074]``) and fails on the placed top of commit 896cf21, whose own chains are
+the old ones:
+
+.. code-block:: text
+
+   FAIL ivs_engine: core_clk chains balanced (737 to 2610 flops)
+   scan chains: [403, 737, 738, 2609, 2610], slices [737, 738]
+   floorplan and scan: FAIL (1 failed)
+
 Not checked
 -----------
 

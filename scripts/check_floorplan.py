@@ -15,7 +15,6 @@ RATIO = 2.0                   # die width over height
 RATIO_BAND = 0.1
 KEEP_OUT = 2.0                # um free of cells around each macro
 SLICE_CHAINS = 8
-TOP_CHAINS = 8
 CHAINS = 40
 SLICE_MACRO = "fakeram7_128x64"
 CONTEXT_MACRO = "fakeram_256x128"
@@ -292,6 +291,10 @@ def trace_chains(failures, design, macros, level, ports, slice_lengths=None):
                 last = what
                 net = netlist.pin_net.get((what, "QN"))
             else:
+                if what in on_chain:
+                    faults.append("chain %d meets %s.%s twice" % (k, what[0], what[1]))
+                    break
+                on_chain.add(what)
                 inst, pin = what
                 count += slice_lengths[pin.replace("scan_in", "")]
                 last = None
@@ -300,14 +303,14 @@ def trace_chains(failures, design, macros, level, ports, slice_lengths=None):
             faults.append("chain %d ends on the synchronizer's first stage %s" % (k, last))
     failures.check(not faults, "%s: chains %d to %d run from scan_in to scan_out%s" % (
         level, ports[0], ports[-1], "; " + "; ".join(faults[:3]) if faults else ""))
-    if slice_lengths is None:
-        flops = {name for name, cell in design["components"].items() if cell["master"].startswith("SDFH")}
-        plain = [name for name, cell in design["components"].items() if re.match(r"^(DFF|DHL|DLL)", cell["master"])]
-        failures.check(not plain, "%s: every flop is a scan flop (%d are not)" % (level, len(plain)))
-        missing = flops - on_chain
-        failures.check(not missing, "%s: every scan flop is on a chain (%d are not%s)" % (
-            level, len(missing), ", such as %s" % sorted(missing)[0] if missing else ""))
-    return lengths
+    flops = {name for name, cell in design["components"].items() if cell["master"].startswith("SDFH")}
+    plain = [name for name, cell in design["components"].items() if re.match(r"^(DFF|DHL|DLL)", cell["master"])]
+    failures.check(not plain, "%s: every flop is a scan flop (%d are not)" % (level, len(plain)))
+    missing = flops - on_chain
+    failures.check(not missing, "%s: every scan flop is on a chain (%d are not%s)" % (
+        level, len(missing), ", such as %s" % sorted(missing)[0] if missing else ""))
+    slice_pins = {what for what in on_chain if isinstance(what, tuple)}
+    return lengths, slice_pins
 
 
 def check_balance(failures, level, lengths, text):
@@ -379,7 +382,7 @@ def check_slice(failures, design, macros):
     check_layers(failures, design, level, "M6", "M6")
 
     # SCAN
-    lengths = trace_chains(failures, design, macros, level, range(SLICE_CHAINS))
+    lengths, _ = trace_chains(failures, design, macros, level, range(SLICE_CHAINS))
     failures.check(len(lengths) == SLICE_CHAINS, "%s: %d chains traced" % (level, len(lengths)))
     check_balance(failures, level, lengths, "the")
     check_scan_enable(failures, design, macros, level)
@@ -463,16 +466,18 @@ def check_top(failures, design, macros, slice_lengths, south_order):
     check_layers(failures, design, level, "M7", "M9")
 
     # SCAN
-    top_ports = range(CHAINS - TOP_CHAINS, CHAINS)
-    lengths = trace_chains(failures, design, macros, level, top_ports)
-    failures.check(len(lengths) == TOP_CHAINS, "%s: %d chains of the top's own flops traced" % (level, len(lengths)))
+    # Every chain starts and ends at the top's ports. A slice chain counts with
+    # its own length, and every core_clk chain of both levels must hold the
+    # same count within one flop. The last chain holds the apb_clk flops.
+    lengths, slice_pins = trace_chains(failures, design, macros, level, range(CHAINS), slice_lengths)
+    failures.check(len(lengths) == CHAINS, "%s: %d chains traced" % (level, len(lengths)))
+    slices = [name for name, cell in design["components"].items() if cell["master"] == "lattice_slice"]
+    failures.check(len(slice_pins) == len(slices) * SLICE_CHAINS,
+                   "%s: every slice chain lies on a top chain (%d of %d)" % (level, len(slice_pins), len(slices) * SLICE_CHAINS))
     core_chains = {k: n for k, n in lengths.items() if k != CHAINS - 1}
     check_balance(failures, level, core_chains, "core_clk")
-    slice_chains = trace_chains(failures, design, macros, level, range(CHAINS - TOP_CHAINS), slice_lengths)
-    failures.check(len(slice_chains) == CHAINS - TOP_CHAINS,
-                   "%s: %d chains run through the slices from the west ports" % (level, len(slice_chains)))
     check_scan_enable(failures, design, macros, level)
-    print("scan chains: top %s, slices %s" % (sorted(lengths.values()), sorted(set(slice_lengths.values()))))
+    print("scan chains: %s, slices %s" % (sorted(set(lengths.values())), sorted(set(slice_lengths.values()))))
 
 
 def main():
