@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below came with a failing case, and the plan now carries
-the fix. A second reading of the plan gave the cases S1 to S5. Every row
-names the test or run that covers it. No requirement was eased.
+the fix. A second reading of the plan gave the cases S1 to S5, and a reading
+of the landed design the cases L1 to L3. Every row names the test or run that
+covers it. No requirement was eased.
 
 First review
 ------------
@@ -175,3 +176,49 @@ Second reading
        analysis loads each slice with its own run's 82.9 mW and feeds the
        grid at the bump pads: 1.76% of VDD and 1.55% of VSS against 2.0%
        (runs/2026-12-21-top-grid.rst)
+
+Reading of the landed design
+----------------------------
+
+A reading of the signed-off layouts against the plan gave three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The top's seven ``core_clk`` chains held 2,610 flops against 738 in
+       each slice chain, so every pattern load took 3.5 times what 40 chains
+       allow. 18,270 top flops and 32 x 738 slice flops over 39 chains give
+       about 1,074 a chain.
+     - minor
+     - Each slice chain continues at the top through about 336 top flops
+       behind the slice's ``scan_out``, and seven chains of top flops alone
+       remain. Every ``core_clk`` chain holds 1,073 or 1,074 flops.
+     - ``make scan-shift`` (all 40 chains), shift-mode timing in sign-off and
+       in ``make flat-timing`` (runs/2026-12-21-scan-balance.rst)
+   * - L2
+     - The context memories hung on leaf buffers' inputs, so their clock pins
+       arrived from 284 to 405 ps against about 390 ps at the registers: over
+       100 ps of unplanned skew on the feedback path, with 50 ps of hold at
+       the memories' inputs.
+     - minor
+     - Each memory is a sink of the balanced tree at the registers' leaf
+       level, with a buffer of its own fed from the parent of the nearest
+       register leaf.
+     - the top's clock stage report and the clock arrivals printed by
+       ``make flat-timing`` at SS and FF (runs/2026-12-21-scan-balance.rst)
+   * - L3
+     - The interface bounded only the age of the counter snapshot, so a
+       design that refreshed it at any rate passed, and the mutant that
+       shortened the hold survived.
+     - minor
+     - The interface gives the refresh interval: exactly 27 APB cycles while
+       both domains are out of reset.
+     - top bench monitor on every counter read, runs ``apb`` and
+       ``workload`` (doc/verification.rst)

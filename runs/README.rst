@@ -197,6 +197,16 @@ this file.
      -
      -
      - e434ffb on the layouts of ad69a71 and 896cf21, see 2026-12-21-handoff-readback
+   * - scan chains balanced across levels, memories on the balanced tree
+     - top
+     - GDS
+     - place +42.8, tree +24.1, route -0.2, ECO +5.7
+     - 0
+     - ECO +5.7 (FF)
+     -
+     - 0
+     - 93,268 (flow's design area)
+     - 9a7132f on the slice of ad69a71, see 2026-12-21-scan-balance
    * - project checks on bad inputs
      - both
      - checks only

@@ -1,19 +1,19 @@
 name,figure,value
 ivs_engine,bench_feedback_cycles,45
 ivs_engine,bench_pricing_cycles,2181
-ivs_engine,cell_area_um2,16860.5
+ivs_engine,cell_area_um2,16732.6
 ivs_engine,core_area_um2,105078
 ivs_engine,die_area_um2,108072
 ivs_engine,excepted_endpoints,1056
 ivs_engine,exceptions,10
-ivs_engine,hold_slack_ns,0.005437
+ivs_engine,hold_slack_ns,0.005635
 ivs_engine,max_delays_ns,0.937
 ivs_engine,period_ns,0.937
-ivs_engine,power_mw,364.719
-ivs_engine,setup_slack_ns,0.020509
+ivs_engine,power_mw,363.778
+ivs_engine,setup_slack_ns,0.015181
 ivs_engine,synth_cells,85650
 ivs_engine,timed_endpoints,77868
-ivs_engine,wire_length_um,867838
+ivs_engine,wire_length_um,762985
 lattice_slice,bench_pricing_cycles,2181
 lattice_slice,cell_area_um2,7598.98
 lattice_slice,core_area_um2,17396.9
