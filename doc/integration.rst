@@ -9,9 +9,9 @@ the south band and the centre column. These notes give what the parent needs
 to place, power, clock and time eight engines. The ports, words and registers
 are given in :doc:`interface`.
 
-Unless a figure names another run, it comes from the last whole sign-off of
-each level: the slice on the layout of commit ad69a71 and the top on the
-layout of commit 896cf21, both SIGNOFF PASS.
+Unless a figure names another run, it comes from the release run of commit
+d89fb93, ``make signoff`` with the release bars from a clean checkout, which
+ended in SIGNOFF PASS at both levels.
 
 Outline and pins
 ----------------
@@ -74,12 +74,12 @@ That is 45 pads of each net. The 15 um strip east of the last whole tile has
 no bump.
 
 On the sustained workload (the top bench's ``workload`` run) the engine draws
-364.7 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 355.8 mW
+363.8 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 355.8 mW
 is in the macros. This is an estimate, because each 128x64 memory is taken to
 draw 1.5 mW and each 256x128 memory 3.0 mW, and the activity comes from a run
 without cell delays, so glitch power is left out. Each slice counts with the
 82.94 mW of its own sign-off run, which is the slice bench's ``single`` run
-and not the sustained one. Eight engines draw about 2.92 W.
+and not the sustained one. Eight engines draw about 2.91 W.
 
 The static drop budget is 3% a rail. The specification (Layers and power)
 shares it as 2.0% for the top grid and 1.0% within a slice, and a register in
@@ -144,23 +144,27 @@ Clock insertion delay, as the mean of the registers' early and late arrival
      - TT
      - FF
    * - top ``core_clk`` registers
-     - 367.4 ps
-     - 273.2 ps
-     - 220.3 ps
+     - 386.7 ps
+     - 287.1 ps
+     - 231.2 ps
    * - top ``apb_clk`` registers
-     - 262.8 ps
-     - 193.5 ps
-     - 154.3 ps
+     - 260.1 ps
+     - 198.1 ps
+     - 161.7 ps
    * - slice registers, from the slice's ``core_clk`` pin
      - 226.8 ps
      - 170.9 ps
      - 139.3 ps
 
-The top's tree reaches the four slices' pins at 129.9 to 136.2 ps (SS, late,
+The top's tree reaches the four slices' pins at 146.8 to 157.4 ps (SS, late,
 the clock stage's report of the top with estimated wires), so a slice
-register sees about 360 ps from the engine's pin at SS, close to the top's
-own registers. The port registers of ``core_clk`` spread 26.1 ps about their
-mean at SS (at most 46.9 ps allowed), and those of ``apb_clk`` 2.0 ps.
+register sees about 380 ps from the engine's pin at SS, close to the top's
+own registers. The four context memories are sinks of the same tree: flat
+timing across both levels puts their clock pins at 393.1 to 405.2 ps at SS
+and 207.1 to 210.8 ps at FF, against a median of 407.0 ps and 212.9 ps over
+every ``core_clk`` register of both levels. The port registers of
+``core_clk`` spread 14.8 ps about their mean at SS (at most 46.9 ps allowed),
+and those of ``apb_clk`` 2.1 ps.
 
 - Both resets are asynchronous inputs, synchronized inside the block. Either
   may be asserted alone. A core reset loses every quote in flight, which the
@@ -215,8 +219,8 @@ neither side. The minimum outside delay is zero throughout.
 
 The stream and APB shares are the specification's targets (locked in
 ``signoff/ivs_engine.limits.toml``), and the scan and reset shares are set in
-``signoff/ivs_engine.toml``. At the layout of 896cf21 the worst output path
-(``result_data[102]``) meets its budget with 146.2 ps to spare at SS.
+``signoff/ivs_engine.toml``. In the release run the worst output path
+(``result_data[100]``) meets its budget with 158.2 ps to spare at SS.
 
 Hand-off views
 --------------
@@ -270,10 +274,10 @@ those libraries with the condition taken off that arc, as sign-off does and as
 
 ``make handoff-readback`` reads the views back in fresh sessions and fails
 when a slack differs from sign-off's by more than 1 ps or cannot be read. On
-the views of the layouts above, all 16 slacks (both levels, both modes,
-setup and hold at SS and FF) agreed within 0.31 ps. The top's setup at SS
-read 20.509 ps and its hold at FF 5.437 ps, as in sign-off. The record of
-that run is ``runs/2026-12-21-handoff-readback``.
+the views of the release run, all 16 slacks (both levels, both modes, setup
+and hold at SS and FF) agreed within 0.67 ps. The top's setup at SS read
+15.181 ps and its hold at FF 5.635 ps, as in sign-off. The records are
+``runs/2026-12-21-handoff-readback`` and ``runs/2026-12-21-release``.
 
 Withdrawn memory shape
 ----------------------
@@ -289,7 +293,7 @@ cannot read. The parent runs it on its own netlist, DEF and macro list:
    python3 scripts/check_withdrawn.py parent_macros.tsv parent.v parent.def
 
 On the hand-off netlists, the final DEFs of both levels and the run-time
-kit's list (layouts of ad69a71 and 896cf21), it printed::
+kit's list (release run of d89fb93), it printed::
 
    ok   build/kit/macros.tsv: 0 of fakeram_256x64
    ok   build/handoff/lattice_slice/lattice_slice.v: 0 of fakeram_256x64
@@ -316,7 +320,7 @@ figures are:
      - ``make bench-top`` (run ``workload``) on the RTL of commit 1179a21
    * - top bench in sign-off
      - 2,181 (feedback 45 to 48 cycles)
-     - sign-off of the top, commit 896cf21
+     - sign-off of the top in the release run, commit d89fb93
    * - reference model
      - 2,181.0 (next trial 48 or 62 cycles after the root)
      - ``python3 -m model.study`` at commit 1179a21
@@ -352,6 +356,6 @@ After a new layout and sign-off, the figures above are taken again with:
 South-edge pin order
 --------------------
 
-West to east, as placed in the layout of 896cf21.
+West to east, as placed in the release layout (commit d89fb93).
 
 .. include:: south_pins.rst

@@ -254,6 +254,14 @@ draw is not the same as in the earlier runs, and ``ivs_constants.sv:108`` is
 not in it, so the other one comes from the draw and not from a test. The
 slice's bench catches 29 of 30 and 19 of 20.
 
+The release run of commit d89fb93 (``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout) drew ``ivs_constants.sv:108`` again. It caught 28 of
+30 general mutants (2 proved equivalent) and 15 of 20 in control logic (1
+proved equivalent, 2 set aside), so ``mutants_percent`` 93.333 and
+``control_mutants_percent`` 75. Its survivors are the seven above that are
+marked survived on 51d5067 or not drawn there, and the snapshot hold was
+caught. The slice caught 29 of 30 and 19 of 20 in the same run.
+
 We found no port-visible effect for the remaining survivors, so no test can
 catch them:
 
@@ -341,10 +349,11 @@ checked for at least 512 bits.
      - all chains pass
    * - ``ivs_engine``
      - 40
-     - 32 through the slices (737 or 738), 7 of the core (2,609 or 2,610),
-       1 of ``apb_clk`` (403)
-     - 30,208 of the top netlist's 107,871 instances, with the slices' cones
-     - all chains pass
+     - 39 of ``core_clk`` with 1,073 or 1,074 each (32 run through a slice
+       chain and then a segment of top flops, 7 hold top flops alone), 1 of
+       ``apb_clk`` (403)
+     - 33,589 of the top netlist's 247,843 instances, with the slices' cones
+     - all chains pass (1,586 shift cycles), final DEF of the release layout
 
 The placed DEFs gave the same chains and passed too. On scratch copies of the
 slice's netlist, one flop's SI tied low stopped the trace ("chain from

@@ -173,3 +173,28 @@ Not covered
   the top's place, clock, route, ECO and final stages there on eight threads. The test folder's
   databases were linked back to the signed-off ones before any further run,
   and the check no longer starts a layout stage.
+
+Read-back of the release views
+------------------------------
+
+The release run built the views again from a clean checkout of commit
+d89fb93, after its ``make signoff`` (runs/2026-12-21-release.rst), with
+``make handoff handoff-readback`` (806 s). Every slack agreed within 1 ps:
+
+.. code-block:: text
+
+   level          mode   corner check   read back   sign-off    diff
+   lattice_slice  func   SS     setup      23.678     23.678  -0.000 ok
+   lattice_slice  func   FF     hold        7.094      7.094  +0.000 ok
+   lattice_slice  shift  FF     setup    3796.166   3796.210  -0.044 ok
+   ivs_engine     func   SS     setup      15.181     15.181  -0.000 ok
+   ivs_engine     func   SS     hold       12.157     12.092  +0.065 ok
+   ivs_engine     func   FF     setup     259.794    259.122  +0.672 ok
+   ivs_engine     func   FF     hold        5.635      5.635  -0.000 ok
+   ivs_engine     shift  SS     setup     768.527    768.527  -0.000 ok
+   ivs_engine     shift  FF     hold        5.635      5.635  -0.000 ok
+   handoff-readback: 16 slacks within 1.0 ps of sign-off
+
+The largest difference, 0.67 ps on the top's setup at FF, is far from any
+bar; its path was not traced.
+

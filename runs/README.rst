@@ -207,6 +207,16 @@ this file.
      - 0
      - 93,268 (flow's design area)
      - 9a7132f on the slice of ad69a71, see 2026-12-21-scan-balance
+   * - release run, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - both
+     - GDS and sign-off
+     - slice +23.7, top +15.2 (sign-off, SS); flat +5.7
+     - 0
+     - slice +7.1, top +5.6 (FF); flat +5.7
+     -
+     - 0, deck clean (three seeds each)
+     - 7,599 and 16,733 (sign-off's cell area)
+     - d89fb93, SIGNOFF PASS at both levels, see 2026-12-21-release
    * - project checks on bad inputs
      - both
      - checks only

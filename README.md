@@ -15,71 +15,83 @@ The routed slice, with its 16 node banks in two columns, is drawn in
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of the slice (layout of commit
-ad69a71) and of the top (layout of commit 896cf21), from the flow and the
-project's checks on those layouts, and from the benches, which give the same
+Figures come from the release run: `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of commit d89fb93 with an empty build folder, which
+rebuilt both levels to GDS, ran the whole sign-off of each with the release
+bars, and then the project's own checks. The benches give the same cycle
 figures at every commit since RTL freeze. "SS" is 0.63 V, 100 C with 5% OCV
-and the specification's uncertainties.
+and the specification's uncertainties. The SRAM macros have only a typical
+timing view, so the memory paths at SS and FF are timed on it with a 10%
+derate, and their slack is an estimate. The SRAMs' power is the stated 1.5 mW
+per 128x64 and 3.0 mW per 256x128, so power and static IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 | slice bench `sustained`, top bench `workload`, model |
+| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, top bench `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | top bench `workload`, `eight` |
 | core_clk, slice | 937 ps | setup +23.7 ps (SS), hold +7.1 ps (FF), both modes | slice sign-off |
-| core_clk, top | 937 ps | setup +20.5 ps (SS), hold +5.4 ps (FF), both modes | top sign-off |
-| core_clk flat across both levels | 937 ps | setup +9.1 ps (SS), hold +5.4 ps (FF) | `make flat-timing` |
-| static IR drop in a slice | at most 1.0% | 0.52% | slice sign-off |
-| static IR drop, top grid | at most 2.0% | 1.76% (VDD), 1.55% (VSS) | top sign-off, runs/2026-12-21-top-grid.rst |
-| power at TT | | 82.9 mW per slice, 364.7 mW top with the slices | sign-off power |
-| SLVT share | at most 25% of cells per level | 18.7% slice, 18.8% top | `make check-vt` |
-| utilization, slice and top region | 63% | 62.7% and 63.5% | `make check-floorplan` |
+| core_clk, top | 937 ps | setup +15.2 ps (SS), hold +5.6 ps (FF); shift setup +768.5 ps | top sign-off |
+| core_clk flat across both levels | 937 ps | func setup +5.7 ps (SS), hold +5.7 ps (FF); shift setup +759.5 ps, hold +5.7 ps | `make flat-timing` |
+| static IR drop in a slice (estimate) | at most 1.0% | 0.52% | slice sign-off |
+| static IR drop, top grid (estimate) | at most 2.0% | 1.76% (VDD), 1.55% (VSS) | top sign-off |
+| power at TT (estimate) | | 82.9 mW per slice, 363.8 mW top with the slices | sign-off power |
+| SLVT share | at most 25% of cells per level | 18.7% slice, 17.5% top | `make check-vt` |
+| utilization, slice and top region | 63% | 62.7% and 63.2% at placement | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make check-floorplan` |
-| outline | about 2:1 | 464.9 x 232.5 um (2.000) | `make check-floorplan` |
+| outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2, ratio 2.000) | sign-off goals, `make check-floorplan` |
 | withdrawn 256x64 shape | zero instances | 0 at both levels | `make check-withdrawn` |
+| south-edge pin order | the neighbour's order | 391 pins in order | `make check-south-pins`, `doc/south_pins.rst` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
 | cells at first synthesis (plan 68,000 and 58,000) | | 44,927 per slice, 85,203 top | synthesis |
 | router DRC | none | 0 at both levels | flow, route and ECO stages |
-| scan chains | 8 per slice, 8 in the top | 737 or 738 per slice chain, 2,609 or 2,610 and 403 in the top, all 40 flushed | `make scan-shift` |
-| coverage of lines and branches | 90% | 100% slice, passing at the top | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 95% slice, 93% and 70% top | sign-off mutants |
+| scan chains | 40, full scan | 39 `core_clk` chains of 1,073 or 1,074 flops across both levels, 403 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make scan-shift`, `make check-floorplan` |
+| coverage of lines and branches | 90% | 100% and 100% slice, 99.5% and 97.6% top | sign-off coverage |
+| mutants caught | 85% and 70% | 97% and 95% slice, 93% and 75% top | sign-off mutants |
 
 ## Status
 
-Both levels are signed off. The slice's whole run on the layout of commit
-ad69a71 and the top's on the layout of commit 896cf21 ended in SIGNOFF PASS,
-and `signoff/pending` is empty. On the same layouts, flat timing across both
-levels, the scan shift simulation of all 40 chains, the four-state
-simulation, the equivalence proofs of both final netlists, and the floorplan,
-SLVT and withdrawn-shape checks pass. The round that got there is recorded in
-`runs/2026-12-21-views-and-eco.rst` and `runs/2026-12-21-top-grid.rst`.
+Both levels are signed off at commit d89fb93. The release run from a clean
+checkout ended in SIGNOFF PASS at both levels with the release bars, and
+every project check passed. `signoff/pending` is empty. The run and the
+figures against the earlier layouts are recorded in
+`runs/2026-12-21-release.rst`.
 
 RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
-no RTL has changed since. The outline is 464.9 x 232.5 um (108,089 um2), with
-four slices of 88.506 x 200.07 um along the north edge, channels of 11.96 um,
-a centre column of 76.5 um, a south band of 28.1 um and a west strip of 6 um,
-which give 62.6% in each slice and 63.2% in the top's region at placement.
-From here an RTL change needs a reason from a report, a review or a failing
-test.
+no RTL has changed since. The outline is 464.9 x 232.5 um (108,072 um2 in
+sign-off), with four slices of 88.506 x 200.07 um along the north edge,
+channels of 11.96 um, a centre column of 76.5 um, a south band of 28.1 um and
+a west strip of 6 um.
 
 Open:
 
-- Scan chains are balanced within each level only. The top's seven
-  `core_clk` chains of 2,610 flops set the shift time, and the specification
-  says why the plan's split is kept.
+- Sign-off's DRC checks a fifth of the windows in each run. Three seeds at
+  each level on the release layout covered 76 of the slice's 189 windows and
+  about 312 of the top's 1,128, all clean. The rest was not checked.
 - The top's IR analysis gives each of a slice's supply pins its share of the
   slice's current at one point, which overstates the drop along the pins.
   The 16 um bump pad is our assumption, since the plan names only the sites.
-- Sign-off's DRC samples 226 of the top's 1,128 windows in each run.
-- The top's control-logic mutants are caught at exactly the 70% bar, and ten
-  survivors over both levels stand in `doc/verification.rst` with their
-  reasons.
-- The context memories' clock pins arrive from 289 to 408 ps at the tree
-  stage, against 389 ps for the top's registers. Timing is met with it.
-- CI took 36 minutes in a clean clone of commit b2dd719 (flow 18 minutes),
-  above the 30-minute aim.
+- Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
+  and typical-only views, as said above.
+- Seven top mutants and two slice mutants survive in the release run's
+  draw. `doc/verification.rst` gives each one's reason.
 
-The tools that the project needs, and which runs each step, are listed in
-`tools/README.rst`. The sign-off is the installed `signoff` command.
+## Release 1.0
+
+Release 1.0 is commit d89fb93, tagged `v1.0`. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
+SIGNOFF PASS at both with nothing open, and the project's checks passed: flat
+timing in both modes, the scan shift of all 40 chains, the four-state
+simulation, floorplan and scan, SLVT share, withdrawn shape, south-pin order
+and the equivalence of both final netlists. `make handoff` then built the
+views of both levels, and `make handoff-readback` matched sign-off's slack
+within 1 ps at SS and FF.
+
+Not checked in the release: the DRC windows that no seed drew, the SRAMs'
+own timing and power beyond their stated views, and TT in the hand-off
+read-back. The hand-off package and what the parent needs are described in
+`doc/integration.rst`. The tools that the project needs, and which one runs
+each step, are listed in `tools/README.rst`. The sign-off is the installed
+`signoff` command.
 
 ## Layout of the repository
 
@@ -106,11 +118,18 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model tests, the unit and engine benches, the sign-off function
-checks of both levels (lock, design, bench, coverage, mutants), the layout
-flow of both levels at full size through the top's ECO stage with its checks,
-and the equivalence proofs. `make signoff` rebuilds every level from a clean
-checkout, runs the whole sign-off of the slice and then of the top, and then
-the project's own checks (flat timing, scan shift, four-state simulation,
-floorplan, SLVT share, withdrawn shape, equivalence). Stages are redone when
-an input's content changes, not its date.
+It runs 18 parts side by side, each in a make of its own with its log in
+`build/ci/`: the model tests, the unit and engine benches and the four-state
+simulation, the sign-off function checks of both levels (lock, design, bench,
+coverage, mutants), the layout flow of both levels at full size through the
+top's ECO and final stages on eight threads, sign-off's early check of each
+level once it is placed, the equivalence proof of each level once it is
+final, and the layout checks. A summary at the end fails the run if any part
+failed. `make signoff` rebuilds every level from a clean checkout, runs the
+whole sign-off of the slice and then of the top (`SIGNOFF_FLAGS=--release`
+for the release bars), and then the project's own checks (flat timing in
+both modes, scan shift, four-state simulation, floorplan and scan, SLVT
+share, withdrawn shape, south-pin order, equivalence). `make handoff` then
+builds the hand-off views of both levels, and `make handoff-readback` reads
+them back against sign-off. Stages are redone when an input's content
+changes, not its date.
