@@ -54,7 +54,10 @@ Both levels are signed off at commit d89fb93. The release run from a clean
 checkout ended in SIGNOFF PASS at both levels with the release bars, and
 every project check passed. `signoff/pending` is empty. The run and the
 figures against the earlier layouts are recorded in
-`runs/2026-12-21-release.rst`.
+`runs/2026-12-21-release.rst`. CI (`.ci/run`, with an empty HOME) passed in
+915 s in a clean clone of commit 1db1bf9, its 18 parts side by side; the
+longest chain was the benches and the slice's function checks (907 s),
+beside the layout of both levels (632 s with the top's proof).
 
 RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
 no RTL has changed since. The outline is 464.9 x 232.5 um (108,072 um2 in
