@@ -302,6 +302,10 @@ kit's list (release run of d89fb93), it printed::
    ok   build/ivs_engine/final.def: 0 of fakeram_256x64
    withdrawn shape: PASS
 
+On a copy of the kit list with a ``fakeram_256x64`` row and a copy of the
+slice's netlist with one instance of it, the check failed on both files and
+exited 1 (``runs/2026-12-21-check-failures``).
+
 Throughput
 ----------
 
