@@ -149,16 +149,16 @@ each with its own output folder, beside the release run:
      - 1,128
      - 226
      - default, 2, 3
-     - about 312
+     - 317
      - no violation in any run
 
 The distinct windows were counted from the clipped GDS that each run leaves
-for each window, by the 10 um tile that holds the median centre of the
-window's layers. At the top this merged two or three windows that lie side by
-side in each run (224, 223 and 226 tiles for 226 windows), so the count is a
-few short. The seeds overlap more than independent draws would (12 to 17
-shared slice windows a pair, against about 8), so three runs covered 40% of
-the slice and about 28% of the top. The rest of each die was not checked.
+for each window: a window is named by the 10 um tile that holds the centre
+of the box that most of its layers share, which gave every run its full
+count (38 and 226). The seeds overlap far more than independent draws would
+(12 to 17 shared slice windows a pair against about 8, and 164 to 168 shared
+top windows a pair against about 45), so three runs covered 40% of the slice
+and 28% of the top (317 windows). The rest of each die was not checked.
 
 Not checked
 -----------

@@ -69,7 +69,7 @@ Open:
 
 - Sign-off's DRC checks a fifth of the windows in each run. Three seeds at
   each level on the release layout covered 76 of the slice's 189 windows and
-  about 312 of the top's 1,128, all clean. The rest was not checked.
+  317 of the top's 1,128, all clean. The rest was not checked.
 - The top's IR analysis gives each of a slice's supply pins its share of the
   slice's current at one point, which overstates the drop along the pins.
   The 16 um bump pad is our assumption, since the plan names only the sites.
