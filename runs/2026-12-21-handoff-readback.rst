@@ -5,8 +5,9 @@ We built the hand-off views of the signed-off layouts (slice of ad69a71, top
 of 896cf21) with ``make handoff`` and read them back in fresh timing
 sessions with ``make handoff-readback``, with the scripts of commits abd5b69
 and e434ffb. The
-build folder held hard links to the lead's final databases, ``dates.json``
-and the two sign-off reports and extractions. The top's place and clock
+build folder held hard links to the final databases of those two builds (the
+builds that the sign-off runs of ad69a71 and 896cf21 read), their
+``dates.json`` and the two sign-off reports and extractions. The top's place and clock
 scripts had changed in the work tree since that layout, so make was given
 ``-o`` for the final databases (first for the top's place and clock
 databases), and ``make -n`` showed no layout stage before each run. The views

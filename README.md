@@ -80,7 +80,7 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is commit d89fb93, tagged `v1.0`. From a clean checkout of it,
+Release 1.0 is commit d89fb93. From a clean checkout of it,
 `make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
 SIGNOFF PASS at both with nothing open, and the project's checks passed: flat
 timing in both modes, the scan shift of all 40 chains, the four-state
