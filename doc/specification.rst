@@ -558,21 +558,32 @@ Clocks
 tree at the top, which reaches the four slices' ``core_clk`` pins and the
 top's own registers. Each slice builds its own tree from its pin, and the
 top's tree is balanced against the slices' insertion delay from their timing
-views. The four context memories are sinks of the same balanced tree at the
-registers' insertion delay: each has a leaf buffer of its own at its clock
-pin, fed from the net that feeds the nearest leaf of plain registers. A
-memory clocked after its registers needs hold buffers on its inputs (50 ps
-of hold), and those registers also start the secant's and the set-up's long
-paths, so the buffers cost setup there. ``apb_clk`` drives the APB register file and its side of the crossings
-only. The final timing check is flat across both levels.
+views. The four context memories are sinks of the same balanced tree: each
+has a leaf buffer of its own at its clock pin, fed from the net that feeds
+the nearest leaf of plain registers, which puts it one tree level ahead of
+those registers. A memory holds its inputs for 50 ps after its clock, more
+than a register's clock-to-output at FF (about 31 to 39 ps), so every input
+driven straight from a register clocked with or before the memory needs hold
+buffers. Those registers also start the secant's and the set-up's long
+paths, where the buffers cost setup, so the memories are clocked early.
+
+In each slice the node banks stay on the tree builder's own branch for
+macros, one level higher up it than the builder put them. The buffer that
+drove a bank's clock pin drops out: the banks whose buffers hang from one
+buffer of that branch take a new buffer of the same cell, fed from that
+buffer's input, and the emptied buffers are removed. The builder had clocked
+the banks 10 to 15 ps after the gated registers that write them at FF.
+
+``apb_clk`` drives the APB register file and its side of the crossings only.
+The final timing check is flat across both levels.
 
 Scan
 ~~~~
 
-Each slice has eight chains of 737 or 738 flops. The top's 18,270
+Each slice has eight chains of 737 or 738 flops. The top's 18,267
 ``core_clk`` flops are shared out so that all 39 ``core_clk`` chains hold
-about the same count. There are 41,886 ``core_clk`` flops in all (32 x
-737.6 in the slices and 18,270 in the top), so the target is about 1,074 a
+about the same count. There are 41,871 ``core_clk`` flops in all (4 x 5,901
+in the slices and 18,267 in the top), so the target is about 1,073.6 a
 chain.
 
 - Each of the 32 slice chains continues at the top from the slice's
@@ -581,11 +592,23 @@ chain.
 - The 403 ``apb_clk`` flops form chain 39, so no chain crosses a clock domain.
 
 Every ``core_clk`` chain holds 1,073 or 1,074 flops, so a pattern load takes
-about 10.7 us at 100 MHz (it was 26 us with the top's chains kept apart). The
-segments are cut along x in the order of their chains' heads, so each starts
-at its slice's pin, and the top's own chains take the centre column. They
-hang behind the slices rather than ahead of them, so that each slice's
-``scan_in`` stays on its top port as in the RTL and the slices' pins carry
+about 10.7 us at 100 MHz (it was 26 us with the top's chains kept apart).
+
+The chains are first stitched by location to give placement their wires, and
+stitched again once the clock tree stands, at both levels, in the order of a
+walk down the tree. Each buffer's loads are visited west to east and the
+flops of one leaf nearest first, so neighbours on a chain share a leaf, or a
+buffer just above it. A scan input fed straight from the previous flop then
+sees little uncommon clock path and meets hold without a buffer. For two
+neighbours on branches that part at the root, the derates alone take about
+40 ps of hold at SS (10% of some 400 ps of insertion). The walk is cut into
+the chains' counts: chain k of n takes floor((k+1)T/n) - floor(kT/n) of
+all T flops of its clock, less the slice's own flops ahead of it, so every
+count is fixed by the chain's port. The chains then take consecutive pieces
+of the walk, each piece its own chain's count, in the west-to-east order of
+the chains' first flops from the first stitch, and keep their ends. The top's segments hang behind the slices rather than ahead of
+them, so that each slice's ``scan_in`` stays on its top port as in the RTL
+and the slices' pins carry
 the same functional signals in both netlists. The shift path from a slice's
 last flop to the first top flop of its segment crosses the boundary like any
 port path, and is timed in the shift mode at both levels and flat.

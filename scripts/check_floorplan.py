@@ -345,7 +345,7 @@ def check_scan_enable(failures, design, macros, level):
 
 
 # SLICE
-def check_slice(failures, design, macros):
+def check_slice(failures, design, macros, chain_design):
     level = "lattice_slice"
     check_placed(failures, design, level)
     lx, ly, ux, uy = design["die"]
@@ -382,15 +382,15 @@ def check_slice(failures, design, macros):
     check_layers(failures, design, level, "M6", "M6")
 
     # SCAN
-    lengths, _ = trace_chains(failures, design, macros, level, range(SLICE_CHAINS))
+    lengths, _ = trace_chains(failures, chain_design, macros, level, range(SLICE_CHAINS))
     failures.check(len(lengths) == SLICE_CHAINS, "%s: %d chains traced" % (level, len(lengths)))
     check_balance(failures, level, lengths, "the")
-    check_scan_enable(failures, design, macros, level)
+    check_scan_enable(failures, chain_design, macros, level)
     return {"[%d]" % k: n for k, n in lengths.items()}
 
 
 # TOP
-def check_top(failures, design, macros, slice_lengths, south_order):
+def check_top(failures, design, macros, slice_lengths, south_order, chain_design):
     level = "ivs_engine"
     check_placed(failures, design, level)
     lx, ly, ux, uy = design["die"]
@@ -469,14 +469,14 @@ def check_top(failures, design, macros, slice_lengths, south_order):
     # Every chain starts and ends at the top's ports. A slice chain counts with
     # its own length, and every core_clk chain of both levels must hold the
     # same count within one flop. The last chain holds the apb_clk flops.
-    lengths, slice_pins = trace_chains(failures, design, macros, level, range(CHAINS), slice_lengths)
+    lengths, slice_pins = trace_chains(failures, chain_design, macros, level, range(CHAINS), slice_lengths)
     failures.check(len(lengths) == CHAINS, "%s: %d chains traced" % (level, len(lengths)))
     slices = [name for name, cell in design["components"].items() if cell["master"] == "lattice_slice"]
     failures.check(len(slice_pins) == len(slices) * SLICE_CHAINS,
                    "%s: every slice chain lies on a top chain (%d of %d)" % (level, len(slice_pins), len(slices) * SLICE_CHAINS))
     core_chains = {k: n for k, n in lengths.items() if k != CHAINS - 1}
     check_balance(failures, level, core_chains, "core_clk")
-    check_scan_enable(failures, design, macros, level)
+    check_scan_enable(failures, chain_design, macros, level)
     print("scan chains: %s, slices %s" % (sorted(set(lengths.values())), sorted(set(slice_lengths.values()))))
 
 
@@ -484,6 +484,8 @@ def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION)
     parser.add_argument("--slice", type=Path, required=True, help="placed DEF of lattice_slice")
     parser.add_argument("--top", type=Path, required=True, help="placed DEF of ivs_engine")
+    parser.add_argument("--slice-chains", type=Path, help="DEF of lattice_slice whose scan chains are checked (the placed one if not given)")
+    parser.add_argument("--top-chains", type=Path, help="DEF of ivs_engine whose scan chains are checked (the placed one if not given)")
     parser.add_argument("--platform", type=Path,
                         default=Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7")
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
@@ -501,12 +503,15 @@ def main():
         south_order = args.south_pins.read_text().split()
         slice_design = read_def(args.slice)
         top_design = read_def(args.top)
-        for design, path in ((slice_design, args.slice), (top_design, args.top)):
+        slice_chains = read_def(args.slice_chains) if args.slice_chains else slice_design
+        top_chains = read_def(args.top_chains) if args.top_chains else top_design
+        for design, path in ((slice_design, args.slice), (top_design, args.top),
+                             (slice_chains, args.slice_chains), (top_chains, args.top_chains)):
             unknown = sorted({cell["master"] for cell in design["components"].values()} - set(macros))
             if unknown:
                 raise ValueError("%s uses masters without a LEF: %s" % (path, unknown[:5]))
-        slice_lengths = check_slice(failures, slice_design, macros)
-        check_top(failures, top_design, macros, slice_lengths, south_order)
+        slice_lengths = check_slice(failures, slice_design, macros, slice_chains)
+        check_top(failures, top_design, macros, slice_lengths, south_order, top_chains)
     except (OSError, ValueError, KeyError, IndexError) as error:
         failures.check(False, "cannot be checked: %s: %s" % (type(error).__name__, error))
 
