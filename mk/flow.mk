@@ -12,7 +12,7 @@ SLICE_VIEWS := $(BUILD)/$(SLICE)/views/$(SLICE).lef \
 
 .PHONY: kit synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
         place-slice place-top clock-slice clock-top route-slice route-top final-slice final-top \
-        gds-slice gds-top views-slice eco-top flow-ci check-floorplan check-withdrawn check-vt check-slack \
+        gds-slice gds-top views-slice eco-slice eco-top flow-ci check-floorplan check-withdrawn check-vt check-slack \
         check-drc early signoff
 
 # KIT
@@ -66,15 +66,14 @@ $(BUILD)/%/route.odb: $(BUILD)/%/clock.odb flow/%/route.tcl
 	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/route.txt
 
 # ECO
-# The top's last repair runs on the routed database with extracted wires, and
-# the router reconnects only the nets that it touched.
+# Each level's last repair runs on the routed database with extracted wires,
+# and the router reconnects only the nets that it touched.
+eco-slice: $(BUILD)/$(SLICE)/eco.odb
 eco-top: $(BUILD)/$(TOP)/eco.odb
 
-$(BUILD)/$(TOP)/eco.odb: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/eco.tcl
-	$(call layout,$(TOP),eco)
-	@grep -h -A3 '^worst slack max' $(BUILD)/$(TOP)/reports/eco.txt
-
-$(BUILD)/$(TOP)/final.odb: $(BUILD)/$(TOP)/eco.odb
+$(BUILD)/%/eco.odb: $(BUILD)/%/route.odb flow/%/eco.tcl flow/common/reroute.tcl flow/common/vt_recovery.tcl
+	$(call layout,$*,eco)
+	@grep -h -A3 '^worst slack max' $(BUILD)/$*/reports/eco.txt
 
 # FINAL STAGE
 # Fillers and supply connections on the routed database, then the GDS.
@@ -83,7 +82,7 @@ final-top: $(BUILD)/$(TOP)/final.odb
 gds-slice: $(BUILD)/$(SLICE)/final.gds
 gds-top: $(BUILD)/$(TOP)/final.gds
 
-$(BUILD)/%/final.odb: $(BUILD)/%/route.odb flow/%/final.tcl
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.odb flow/%/final.tcl
 	$(call layout,$*,final)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb
@@ -118,7 +117,7 @@ $(BUILD)/$(TOP)/floorplan.odb: $(SLICE_VIEWS) flow/$(TOP)/south_pins.txt
 # CHECKS
 # The last routed stage of each level, which CI reaches and its checks read.
 SLACK_STAGE ?= route
-LAST_STAGE_$(SLICE) = $(SLACK_STAGE)
+LAST_STAGE_$(SLICE) = $(if $(filter route,$(SLACK_STAGE)),eco,$(SLACK_STAGE))
 LAST_STAGE_$(TOP) = $(if $(filter route,$(SLACK_STAGE)),eco,$(SLACK_STAGE))
 
 check-withdrawn:
@@ -126,7 +125,8 @@ check-withdrawn:
 	  $(foreach level,$(SLICE) $(TOP),$(foreach file,synth.v place.def $(LAST_STAGE_$(level)).def,$(BUILD)/$(level)/$(file)))
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/$(SLICE)/place.def --top $(BUILD)/$(TOP)/place.def
+	$(PYTHON) scripts/check_floorplan.py --slice $(BUILD)/$(SLICE)/place.def --top $(BUILD)/$(TOP)/place.def \
+	  --slice-chains $(BUILD)/$(SLICE)/$(LAST_STAGE_$(SLICE)).def --top-chains $(BUILD)/$(TOP)/$(LAST_STAGE_$(TOP)).def
 
 check-vt:
 	$(PYTHON) scripts/check_vt.py $(foreach level,$(SLICE) $(TOP),$(BUILD)/$(level)/$(LAST_STAGE_$(level)).def)
