@@ -49,12 +49,20 @@ FLAT_TOP_NETLIST ?= $(CHECK_DIR)/$(TOP)/netlist.v
 FLAT_TOP_SPEF    ?= $(CHECK_DIR)/$(TOP)/parasitics.spef
 FLAT_SLICE_NETLIST ?= $(CHECK_DIR)/$(SLICE)/netlist.v
 FLAT_SLICE_SPEF    ?= $(CHECK_DIR)/$(SLICE)/parasitics.spef
-FLAT_VARIABLES = FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_SDC=$(FLAT_SDC) \
+FLAT_SEQ_DIR     ?= $(FLAT_DIR)/liberty
+FLAT_SEQ_LIBS     = $(foreach vt,LVT SLVT,$(foreach corner,SS FF,$(FLAT_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+FLAT_VARIABLES = FLAT_TOP=$(TOP) FLAT_SLICE=$(SLICE) FLAT_SDC=$(FLAT_SDC) FLAT_SEQ_DIR=$(FLAT_SEQ_DIR) \
                  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
                  FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
                  FLAT_MACRO_LIBS="$(KIT_DIR)/lib/fakeram_256x128.lib $(KIT_DIR)/lib/fakeram7_128x64.lib"
 
-flat-timing: $$(FLAT_TOP_NETLIST) $$(FLAT_TOP_SPEF) $$(FLAT_SLICE_NETLIST) $$(FLAT_SLICE_SPEF) $$(FLAT_SDC) flow/checks/flat_timing.tcl
+# The sequential libraries without the clock gate arc's condition, as the
+# hand-off read-back makes them. FLAT_SEQ_DIR can name the stock folder, to see
+# the check fail on the gated flops that it leaves untimed in shift.
+$(FLAT_DIR)/liberty/%.lib: $$(PLATFORM_DIR)/lib/NLDM/%.lib scripts/readback_liberty.py
+	$(PYTHON) scripts/readback_liberty.py --out $(FLAT_DIR)/liberty $<
+
+flat-timing: $$(FLAT_TOP_NETLIST) $$(FLAT_TOP_SPEF) $$(FLAT_SLICE_NETLIST) $$(FLAT_SLICE_SPEF) $$(FLAT_SDC) flow/checks/flat_timing.tcl $$(FLAT_SEQ_LIBS)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do \
