@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below came with a failing case, and the plan now carries
-the fix. A second reading of the plan gave the cases S1 to S5, and a reading
-of the landed design the cases L1 to L3. Every row names the test or run that
-covers it. No requirement was eased.
+the fix. A second reading of the plan gave the cases S1 to S5, a reading
+of the landed design the cases L1 to L3, and a review of the clock-ordered
+scan chains and bank clocks the cases C1 to C6. Every row names the test or
+run that covers it. No requirement was eased.
 
 First review
 ------------
@@ -222,3 +223,75 @@ A reading of the signed-off layouts against the plan gave three more cases.
        both domains are out of reset.
      - top bench monitor on every counter read, runs ``apb`` and
        ``workload`` (doc/verification.rst)
+
+Clock-ordered chains and bank clocks
+------------------------------------
+
+The chains stitched in the clock tree's order and the banks moved up their
+clock branch were reviewed as written in the specification, by a reviewer
+given only the requirements, the specification and the integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Read as first written, the walk was cut in port order and the pieces
+       then handed out in the order of the chains' first flops, so a piece
+       of 1,074 could land behind a slice chain (737 + 1,074 = 1,811 flops)
+       and one of 336 on a top chain.
+     - serious
+     - Each chain's count is fixed by its port and the chain takes a piece
+       of exactly that count; only the order in which chains take their
+       pieces follows their first flops. The text now says so.
+     - ``make check-floorplan`` on the last stage's DEF (1,073 to 1,074) and
+       ``make scan-shift`` (all 40 chains)
+   * - C2
+     - The specification counted 41,886 ``core_clk`` flops (18,270 at the
+       top), which is 39 x 1,074 worked back, against 4 x 5,901 + 18,267 =
+       41,871 in the netlists.
+     - minor
+     - The figures are 18,267 and 41,871, 1,073.6 a chain.
+     - the chain lengths that ``make scan-shift`` prints
+   * - C3
+     - A memory holds its inputs 50 ps after its clock, more than an SDFH's
+       clock-to-output at FF (31 to 39 ps), so an input driven straight from
+       a register clocked with the memory misses hold by about 20 ps. The
+       text implied that only a late memory needs hold buffers.
+     - minor
+     - The text gives the reason for clocking the memories ahead of their
+       registers, and the buffers that remain are counted by class.
+     - ``make hold-count`` (memory inputs) and FF hold in sign-off
+   * - C4
+     - "A new buffer fed from that buffer's input" could mean a buffer at the
+       same depth, which changes nothing and leaves an unloaded buffer.
+     - minor
+     - The text names the buffer that drops out (the one at the bank's pin)
+       and says that emptied buffers are removed.
+     - the slice's clock stage report (bank arrivals) and sign-off's
+       structure check
+   * - C5
+     - With the stock clock gate arc, the open timer may pass no clock
+       through a gate with ``scan_en`` at 1, so the flat shift check could
+       pass with gated flops untimed, among them the chain heads that leave
+       the slices.
+     - serious
+     - The flat check reads the sequential cells without that condition and
+       fails if any scan flop is untimed at the input that the mode selects
+       (D in the functional mode, SI in shift), apart from synchronizer first
+       stages and tied inputs. With the stock cells every SI was timed too.
+     - ``make flat-timing``, seen failing on
+       ``tests/cases/flat_timing_unclocked.sdc`` (398 flops untimed)
+   * - C6
+     - A cut between two pieces could leave a synchronizer's first stage at
+       the end of a chain, where a scan output would load the settling node.
+     - minor
+     - A first stage never ends a chain: it trades places with the flop
+       before it, as in the first stitch.
+     - sign-off's crossings check and ``make check-floorplan`` (chain ends)
+
