@@ -118,7 +118,7 @@ ci-equiv-top: ci-route-top
 	$(call ci_part,equiv-top,equiv-top,route-top)
 
 ci-layout-checks: ci-route-top
-	$(call ci_part,layout-checks,check-withdrawn check-floorplan check-vt check-south-pins check-slack check-drc,route-slice route-top)
+	$(call ci_part,layout-checks,check-withdrawn check-floorplan check-vt check-south-pins check-slack check-drc hold-count hold-count-cases,route-slice route-top)
 
 # RUN AND SUMMARY
 .PHONY: test ci-parts ci-summary $(addprefix ci-,$(CI_PARTS))

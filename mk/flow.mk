@@ -171,7 +171,7 @@ early-top:
 # after the other (the top's reads the slice's run), then the project's own
 # checks on the final stage. Every check runs; the target fails if any did.
 # SIGNOFF_FLAGS=--release applies the release bars.
-PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins fourstate scan-shift flat-timing equiv
+PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins hold-count fourstate scan-shift flat-timing equiv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
