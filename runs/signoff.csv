@@ -1,7 +1,7 @@
 name,figure,value
 ivs_engine,bench_feedback_cycles,45
 ivs_engine,bench_pricing_cycles,2181
-ivs_engine,cell_area_um2,16732.6
+ivs_engine,cell_area_um2,15663.7
 ivs_engine,core_area_um2,105078
 ivs_engine,die_area_um2,108072
 ivs_engine,excepted_endpoints,1056
@@ -15,7 +15,7 @@ ivs_engine,synth_cells,85650
 ivs_engine,timed_endpoints,77868
 ivs_engine,wire_length_um,762985
 lattice_slice,bench_pricing_cycles,2181
-lattice_slice,cell_area_um2,7598.98
+lattice_slice,cell_area_um2,7430.14
 lattice_slice,core_area_um2,17396.9
 lattice_slice,die_area_um2,17707.4
 lattice_slice,excepted_endpoints,0
