@@ -74,12 +74,12 @@ That is 45 pads of each net. The 15 um strip east of the last whole tile has
 no bump.
 
 On the sustained workload (the top bench's ``workload`` run) the engine draws
-363.8 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 355.8 mW
+362.2 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 354.4 mW
 is in the macros. This is an estimate, because each 128x64 memory is taken to
 draw 1.5 mW and each 256x128 memory 3.0 mW, and the activity comes from a run
 without cell delays, so glitch power is left out. Each slice counts with the
-82.94 mW of its own sign-off run, which is the slice bench's ``single`` run
-and not the sustained one. Eight engines draw about 2.91 W.
+82.60 mW of its own sign-off run, which is the slice bench's ``single`` run
+and not the sustained one. Eight engines draw about 2.90 W.
 
 The static drop budget is 3% a rail. The specification (Layers and power)
 shares it as 2.0% for the top grid and 1.0% within a slice, and a register in
@@ -95,19 +95,19 @@ they are estimates as well.
      - Engine, top plus slice
      - Left of 3%
    * - VDD
-     - 1.762% (12.3 mV at ``u_slice2``)
+     - 1.755% (12.3 mV at ``u_slice2``)
      - 0.521% (3.65 mV)
-     - 2.283%
-     - 0.717% (5.0 mV)
+     - 2.276%
+     - 0.724% (5.1 mV)
    * - VSS
-     - 1.553% (10.9 mV at ``u_slice1``)
+     - 1.546% (10.8 mV at ``u_slice1``)
      - 0.514% (3.6 mV)
-     - 2.067%
-     - 0.933% (6.5 mV)
+     - 2.060%
+     - 0.940% (6.6 mV)
 
 The engine's analysis takes the bump sites as ideal supplies. The parent's
-grid, package and bumps may therefore drop at most 0.72% of VDD (5.0 mV at
-0.70 V) and 0.93% of VSS at the engine's bump sites. Note that by budget
+grid, package and bumps may therefore drop at most 0.72% of VDD (5.1 mV at
+0.70 V) and 0.94% of VSS at the engine's bump sites. Note that by budget
 alone the two levels could use the whole 3%, so this margin holds only for
 the layouts named above and must be taken again from each new sign-off.
 
@@ -144,27 +144,27 @@ Clock insertion delay, as the mean of the registers' early and late arrival
      - TT
      - FF
    * - top ``core_clk`` registers
-     - 386.7 ps
-     - 287.1 ps
-     - 231.2 ps
+     - 365.8 ps
+     - 270.0 ps
+     - 216.3 ps
    * - top ``apb_clk`` registers
-     - 260.1 ps
-     - 198.1 ps
-     - 161.7 ps
+     - 218.1 ps
+     - 163.5 ps
+     - 132.4 ps
    * - slice registers, from the slice's ``core_clk`` pin
-     - 226.8 ps
-     - 170.9 ps
-     - 139.3 ps
+     - 227.5 ps
+     - 171.8 ps
+     - 140.4 ps
 
-The top's tree reaches the four slices' pins at 146.8 to 157.4 ps (SS, late,
+The top's tree reaches the four slices' pins at 139.3 to 150.4 ps (SS, late,
 the clock stage's report of the top with estimated wires), so a slice
-register sees about 380 ps from the engine's pin at SS, close to the top's
-own registers. The four context memories are sinks of the same tree: flat
-timing across both levels puts their clock pins at 393.1 to 405.2 ps at SS
-and 207.1 to 210.8 ps at FF, against a median of 407.0 ps and 212.9 ps over
-every ``core_clk`` register of both levels. The port registers of
-``core_clk`` spread 14.8 ps about their mean at SS (at most 46.9 ps allowed),
-and those of ``apb_clk`` 2.1 ps.
+register sees about 375 ps from the engine's pin at SS, close to the top's
+own registers. The four context memories are sinks of the same tree, one
+level ahead of the registers: flat timing across both levels puts their
+clock pins at 342.8 to 373.1 ps at SS and 179.0 to 194.9 ps at FF, against a
+median of 386.5 ps and 198.9 ps over every ``core_clk`` register of both
+levels. The port registers of ``core_clk`` spread 19.2 ps about their mean at
+SS (at most 46.9 ps allowed), and those of ``apb_clk`` 0.9 ps.
 
 - Both resets are asynchronous inputs, synchronized inside the block. Either
   may be asserted alone. A core reset loses every quote in flight, which the

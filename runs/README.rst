@@ -227,6 +227,56 @@ this file.
      -
      -
      - aedb57d, each check fails on its bad copy, see 2026-12-21-check-failures
+   * - chains in the tree's order, on 1.0's placement
+     - both
+     - ECO
+     - slice ECO +28.5 (flow); top tree +3.0, ECO +29.7
+     - 0
+     - slice +6.5, top +6.7 (flow)
+     -
+     - 0
+     - hold cells 1,348 and 5,787 (1.0: 3,062 and 16,404)
+     - work tree after 9426ec5, see 2026-12-22-hold-recovery
+   * - chains in the tree's order, hold on extracted wires, full build
+     - both
+     - ECO
+     - slice +28.5, top +24.4 (flow, ECO)
+     - 0
+     - slice +7.5, top +7.3
+     -
+     - 0
+     - hold cells 1,475 and 4,893; SLVT 17.3% and 19.2%
+     - work tree after 9426ec5, see 2026-12-22-hold-recovery
+   * - banks one level up their branch
+     - both
+     - ECO
+     - slice +22.7, top +39.8 (flow, ECO)
+     - 0
+     - slice +6.9, top +8.4
+     -
+     - 0
+     - hold cells 1,293 and 4,800; top SLVT 25.8%, which failed check-vt
+     - work tree after 9426ec5, see 2026-12-22-hold-recovery
+   * - threshold voltage recovery; buffers that drive logic stay
+     - both
+     - GDS
+     - slice +17.2, top +20.0 (flow, ECO); flat +11.8
+     - 0
+     - slice +6.8, top +9.1; flat +9.1
+     -
+     - 0
+     - hold cells 1,323 and 4,511; SLVT 7.5% and 7.7%
+     - 54289d2, see 2026-12-22-hold-recovery (an earlier build of 863c5df failed equivalence)
+   * - sign-off of commit 0006743 from a clean checkout, release bars
+     - both
+     - GDS and sign-off
+     - slice +26.9, top +13.1 (sign-off, SS)
+     - 0
+     - slice +9.7, top +8.8 (FF)
+     -
+     - 0
+     - 7,430 and 15,664 (sign-off's cell area)
+     - 0006743, failed only record (cell area) and with it the top's levels, see 2026-12-22-hold-recovery
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
