@@ -345,18 +345,20 @@ checked for at least 512 bits.
    * - ``lattice_slice``
      - 8
      - 737 or 738
-     - 7,835 of 51,921 instances
-     - all chains pass
+     - 6,838 of 152,328 instances
+     - all chains pass (1,250 shift cycles)
    * - ``ivs_engine``
      - 40
      - 39 of ``core_clk`` with 1,073 or 1,074 each (32 run through a slice
        chain and then a segment of top flops, 7 hold top flops alone), 1 of
        ``apb_clk`` (403)
-     - 33,589 of the top netlist's 247,843 instances, with the slices' cones
+     - 21,382 of the top's 273,051 instances, with the slices' cones
      - all chains pass (1,586 shift cycles), final DEF of the release layout
 
-The placed DEFs gave the same chains and passed too. On scratch copies of the
-slice's netlist, one flop's SI tied low stopped the trace ("chain from
+The instance counts take in the filler and decap cells of the final DEFs.
+The placed DEFs hold the first stitch, by location, which the clock stage
+replaces by the tree's order (see the specification, Scan). On scratch
+copies of the slice's netlist, one flop's SI tied low stopped the trace ("chain from
 scan_in[0] reaches 0 scan terminals"), and one flop's SE tied low passed the
 trace and failed the simulation on chain 0 (249 of 513 bits wrong).
 
