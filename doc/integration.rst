@@ -10,8 +10,8 @@ to place, power, clock and time eight engines. The ports, words and registers
 are given in :doc:`interface`.
 
 Unless a figure names another run, it comes from the release run of commit
-d89fb93, ``make signoff`` with the release bars from a clean checkout, which
-ended in SIGNOFF PASS at both levels.
+4c15597 (release 1.1), ``make signoff`` with the release bars from a clean
+checkout, which ended in SIGNOFF PASS at both levels.
 
 Outline and pins
 ----------------
@@ -220,7 +220,8 @@ neither side. The minimum outside delay is zero throughout.
 The stream and APB shares are the specification's targets (locked in
 ``signoff/ivs_engine.limits.toml``), and the scan and reset shares are set in
 ``signoff/ivs_engine.toml``. In the release run the worst output path
-(``result_data[100]``) meets its budget with 158.2 ps to spare at SS.
+(``result_valid``, from the core reset's synchronizer) meets its budget with
+94.3 ps to spare at SS.
 
 Hand-off views
 --------------
@@ -274,10 +275,17 @@ those libraries with the condition taken off that arc, as sign-off does and as
 
 ``make handoff-readback`` reads the views back in fresh sessions and fails
 when a slack differs from sign-off's by more than 1 ps or cannot be read. On
-the views of the release run, all 16 slacks (both levels, both modes, setup
-and hold at SS and FF) agreed within 0.67 ps. The top's setup at SS read
-15.181 ps and its hold at FF 5.635 ps, as in sign-off. The records are
-``runs/2026-12-21-handoff-readback`` and ``runs/2026-12-21-release``.
+the views of the release run of 4c15597, 14 of the 16 slacks (both levels,
+both modes, setup and hold at SS and FF) agreed within 0.13 ps, and the
+top's hold at FF read 8.810 ps against 8.830 ps. The top's functional setup
+did not: 19.263 ps at SS and 248.847 ps at FF on the hand-off views, against
+13.139 ps and 247.432 ps in sign-off. Its worst path at SS runs from
+``scan_in[31]`` to ``u_slice3/scan_in[7]``, and the top's sign-off times the
+slice from the views that the flow writes with its own extraction, while the
+hand-off's slice views are written from sign-off's extraction. The parent's
+figure with the hand-off views is therefore the higher one. The item stands
+open in ``signoff/pending``. With release 1.0's views all 16 agreed within
+0.67 ps (``runs/2026-12-21-handoff-readback``).
 
 Withdrawn memory shape
 ----------------------
@@ -293,7 +301,7 @@ cannot read. The parent runs it on its own netlist, DEF and macro list:
    python3 scripts/check_withdrawn.py parent_macros.tsv parent.v parent.def
 
 On the hand-off netlists, the final DEFs of both levels and the run-time
-kit's list (release run of d89fb93), it printed::
+kit's list (release run of 4c15597), it printed::
 
    ok   build/kit/macros.tsv: 0 of fakeram_256x64
    ok   build/handoff/lattice_slice/lattice_slice.v: 0 of fakeram_256x64
@@ -324,7 +332,7 @@ figures are:
      - ``make bench-top`` (run ``workload``) on the RTL of commit 1179a21
    * - top bench in sign-off
      - 2,181 (feedback 45 to 48 cycles)
-     - sign-off of the top in the release run, commit d89fb93
+     - sign-off of the top in the release run, commit 4c15597
    * - reference model
      - 2,181.0 (next trial 48 or 62 cycles after the root)
      - ``python3 -m model.study`` at commit 1179a21
@@ -360,6 +368,6 @@ After a new layout and sign-off, the figures above are taken again with:
 South-edge pin order
 --------------------
 
-West to east, as placed in the release layout (commit d89fb93).
+West to east, as placed in the release layout (commit 4c15597).
 
 .. include:: south_pins.rst

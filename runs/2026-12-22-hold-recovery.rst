@@ -218,9 +218,12 @@ port now stays where it is, and both levels prove equal to the RTL.
 Results
 -------
 
-The figures after are those of commit 0006743, rebuilt from a clean clone
-with ``make signoff SIGNOFF_FLAGS=--release`` (the layouts of release 1.1,
-which only re-records two figures on top of it). Before is release 1.0. Hold
+The figures after are those of the release run of commit 4c15597 (release
+1.1): ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone with an
+empty build folder, 6,817 s, SIGNOFF PASS at both levels and every project
+check passing. Its layouts and figures are identical to those of the same
+run on commit 0006743 before it, which differs only in the two recorded cell
+areas. Before is release 1.0. Hold
 cells are ``make hold-count`` on the final DEF; timing, area, power, clock,
 wire and IR figures are sign-off's; SLVT is ``make check-vt``; flat timing is
 ``make flat-timing``.
@@ -326,6 +329,19 @@ new cell areas (7,430.1 against 7,599, and 15,664 against 16,733, beyond 2%),
 and with it the top's ``levels``, which needs the slice's run to pass; both
 cell areas were recorded with ``--record`` on that build, and every other
 figure lay within 2%.
+
+``make handoff handoff-readback`` after the release run (753 s) failed on two
+of its 16 slacks::
+
+   ivs_engine     func   SS     setup      19.263     13.139  +6.124 DIFFERS
+   ivs_engine     func   FF     setup     248.847    247.432  +1.415 DIFFERS
+
+The other 14 agreed within 0.13 ps. The top's sign-off reads the slice's
+timing views that the flow writes from its own extraction, and the hand-off
+writes the slice's views from sign-off's extraction; with the worst path now
+ending at a slice scan input, the two views show. The item stands in
+``signoff/pending``. Writing the flow's views from sign-off's extraction, or
+judging the top with the hand-off's views, would close it; neither was done.
 
 Not checked: the register class at the top has no fix (the tree builder's
 branches, not the stitch, decide it); the boundary class rests on the port

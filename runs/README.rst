@@ -277,6 +277,16 @@ this file.
      - 0
      - 7,430 and 15,664 (sign-off's cell area)
      - 0006743, failed only record (cell area) and with it the top's levels, see 2026-12-22-hold-recovery
+   * - release run of 1.1, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - both
+     - GDS and sign-off
+     - slice +26.9, top +13.1 (sign-off, SS); flat +11.8
+     - 0
+     - slice +9.7, top +8.8 (FF); flat +9.1
+     -
+     - 0, deck clean (default draw)
+     - 7,430 and 15,664 (sign-off's cell area)
+     - 4c15597, SIGNOFF PASS at both levels, see 2026-12-22-hold-recovery
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
