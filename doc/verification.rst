@@ -262,6 +262,15 @@ proved equivalent, 2 set aside), so ``mutants_percent`` 93.333 and
 marked survived on 51d5067 or not drawn there, and the snapshot hold was
 caught. The slice caught 29 of 30 and 19 of 20 in the same run.
 
+The release run of release 1.1 (commit 4c15597), on the same RTL and
+benches, drew ``slice_seed.sv:80`` in place of ``ivs_constants.sv:108`` at
+the top. It caught 28 of 30 general mutants and 16 of 20 in control logic
+(``mutants_percent`` 93.333, ``control_mutants_percent`` 80). Its survivors
+are the two general ones and four of the control ones above
+(``ivs_divider_bank.sv:80``, ``ivs_ingress.sv:66``, ``ivs_spine.sv:124``,
+``ivs_egress.sv:196``). The slice again caught 29 of 30 and 19 of 20, with
+the same two survivors.
+
 We found no port-visible effect for the remaining survivors, so no test can
 catch them:
 
