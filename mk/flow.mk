@@ -106,8 +106,19 @@ $(BUILD)/$(TOP)/final.gds: $(BUILD)/$(TOP)/final.def $(BUILD)/$(SLICE)/final.gds
 	  --lef $(abspath $(BUILD))/$(SLICE)/views/$(SLICE).lef --gds $(BUILD)/$(SLICE)/final.gds --def $< --out $@
 
 # The top places the slices by the views of the routed slice, one session for
-# each corner.
-$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/final.odb flow/$(SLICE)/views.tcl flow/common/libraries.tcl
+# each corner. Their wires come from the open extraction of the final DEF, with
+# the rules and via resistances that sign-off extracts with. Views on the layout
+# tool's own extraction put the top's worst path, into a slice's scan input,
+# 6.1 ps short of the same path on views from sign-off's wires.
+SLICE_VIEW_SPEF := $(BUILD)/$(SLICE)/views/$(SLICE).spef
+
+$(SLICE_VIEW_SPEF): $(BUILD)/$(SLICE)/final.def flow/$(SLICE)/extract.tcl $(KIT_DIR)/macros.tsv
+	@mkdir -p $(dir $@) $(BUILD)/$(SLICE)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_MACRO_LEFS=$(KIT_DIR)/lef/fakeram7_128x64.lef EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	  openroad -no_init -threads $(THREADS) -exit flow/$(SLICE)/extract.tcl > $(BUILD)/$(SLICE)/logs/extract.log 2>&1 \
+	  || (tail -n 20 $(BUILD)/$(SLICE)/logs/extract.log; rm -f $@; false)
+
+$(SLICE_VIEWS) &: $(BUILD)/$(SLICE)/final.odb $(SLICE_VIEW_SPEF) flow/$(SLICE)/views.tcl flow/common/libraries.tcl
 	$(call layout,$(SLICE),views,SS)
 	$(call layout,$(SLICE),views,FF)
 	$(call layout,$(SLICE),views,TT)
