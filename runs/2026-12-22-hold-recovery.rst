@@ -342,8 +342,9 @@ The other 14 agreed within 0.13 ps. The top's sign-off reads the slice's
 timing views that the flow writes from its own extraction, and the hand-off
 writes the slice's views from sign-off's extraction; with the worst path now
 ending at a slice scan input, the two views show. The item stands in
-``signoff/pending``. Writing the flow's views from sign-off's extraction, or
-judging the top with the hand-off's views, would close it; neither was done.
+``signoff/pending``. The flow's views were then written from the same
+extraction as sign-off's, and release 1.1 was run again at commit 93741a7
+(2026-12-22-slice-view-wires).
 
 Not checked: the register class at the top has no fix (the tree builder's
 branches, not the stitch, decide it); the boundary class rests on the port

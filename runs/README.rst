@@ -286,7 +286,27 @@ this file.
      -
      - 0, deck clean (default draw)
      - 7,430 and 15,664 (sign-off's cell area)
-     - 4c15597, SIGNOFF PASS at both levels, see 2026-12-22-hold-recovery
+     - 4c15597, SIGNOFF PASS at both levels, hand-off read-back failed 2 of 16, see 2026-12-22-hold-recovery
+   * - slice views on the open extraction, top again from its floorplan
+     - ivs_engine
+     - GDS
+     - +20.2 (flow, ECO)
+     - 0
+     - +3.2 (flow, ECO)
+     -
+     - 0
+     - 15,722 (final DEF); hold cells 5,100
+     - work tree after 491ccda, see 2026-12-22-slice-view-wires
+   * - release run of 1.1, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - both
+     - GDS and sign-off
+     - slice +26.9, top +18.0 (sign-off, SS); flat +17.2
+     - 0
+     - slice +9.7, top +6.2 (FF); flat +5.7
+     -
+     - 0, deck clean (default draw)
+     - 7,430 and 15,722 (sign-off's cell area)
+     - 93741a7, SIGNOFF PASS at both levels, hand-off read-back 16 of 16, see 2026-12-22-slice-view-wires
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
