@@ -16,7 +16,7 @@ The routed slice, with its 16 node banks in two columns, is drawn in
 ## Targets and results
 
 Figures come from the release run of release 1.1: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 4c15597 with an
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 93741a7 with an
 empty build folder, which rebuilt both levels to GDS, ran the whole sign-off
 of each with the release bars, and then the project's own checks. The benches
 give the same cycle figures at every commit since RTL freeze. "SS" is 0.63 V,
@@ -31,14 +31,14 @@ are estimates. Release 1.0's figures are in `runs/2026-12-21-release.rst`.
 | 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, top bench `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | top bench `workload`, `eight` |
 | core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF), both modes | slice sign-off |
-| core_clk, top | 937 ps | setup +13.1 ps (SS), hold +8.8 ps (FF); shift setup +762.2 ps | top sign-off |
-| core_clk flat across both levels | 937 ps | func setup +11.8 ps (SS), hold +9.1 ps (FF); shift setup +751.2 ps, hold +9.1 ps | `make flat-timing` |
+| core_clk, top | 937 ps | setup +18.0 ps (SS), hold +6.2 ps (FF); shift setup +758.3 ps | top sign-off |
+| core_clk flat across both levels | 937 ps | func setup +17.2 ps (SS), hold +5.7 ps (FF); shift setup +748.2 ps, hold +5.7 ps | `make flat-timing` |
 | static IR drop in a slice (estimate) | at most 1.0% | 0.52% | slice sign-off |
 | static IR drop, top grid (estimate) | at most 2.0% | 1.76% (VDD), 1.55% (VSS) | top sign-off |
-| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top (1.0's) | 82.6 mW per slice, 362.2 mW top with the slices | sign-off power and goals |
-| cell area | at most 7,600 and 16,740 um2 (1.0's) | 7,430 um2 slice, 15,664 um2 top | sign-off placement and goals |
-| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice (-57%), 4,511 top (-72%) | `make hold-count` |
-| SLVT share | at most 25% of cells per level | 7.5% slice, 7.7% top | `make check-vt` |
+| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top (1.0's) | 82.6 mW per slice, 362.7 mW top with the slices | sign-off power and goals |
+| cell area | at most 7,600 and 16,740 um2 (1.0's) | 7,430 um2 slice, 15,722 um2 top | sign-off placement and goals |
+| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice (-57%), 5,100 top (-69%) | `make hold-count` |
+| SLVT share | at most 25% of cells per level | 7.5% slice, 11.2% top | `make check-vt` |
 | utilization, slice and top region | 63% | 62.7% and 63.2% at placement | `make check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make check-floorplan` |
 | outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2, ratio 2.000) | sign-off goals, `make check-floorplan` |
@@ -47,21 +47,23 @@ are estimates. Release 1.0's figures are in `runs/2026-12-21-release.rst`.
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
 | cells at first synthesis (plan 68,000 and 58,000) | | 44,927 per slice, 85,203 top | synthesis |
 | router DRC | none | 0 at both levels | flow, route and ECO stages |
+| hand-off views read back | sign-off's slack within 1 ps | 16 of 16 slacks within 0.13 ps | `make handoff-readback` |
 | scan chains | 40, full scan | 39 `core_clk` chains of 1,073 or 1,074 flops across both levels, 403 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make scan-shift`, `make check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.5% and 97.6% top | sign-off coverage |
 | mutants caught | 85% and 70% | 97% and 95% slice, 93% and 80% top | sign-off mutants |
 
 ## Status
 
-Both levels are signed off at commit 4c15597, release 1.1. The release run
+Both levels are signed off at commit 93741a7, release 1.1. The release run
 from a clean checkout ended in SIGNOFF PASS at both levels with the release
-bars, and every project check of `make signoff` passed. `signoff/pending`
-lists one open item, the hand-off read-back of the top's functional setup
-(see Release 1.1). The round that led to the release is recorded in
-`runs/2026-12-22-hold-recovery.rst`. CI (`.ci/run`, with an
-empty HOME) passed in 1,376 s in a clean clone of commit 238a27b, its 18
-parts side by side and beside the release run's layout stages; the longest
-chain was the benches and the slice's function checks.
+bars, every project check of `make signoff` passed, and `make handoff
+handoff-readback` matched all 16 slacks of sign-off within 1 ps.
+`signoff/pending` is empty. The round that led to the release is recorded in
+`runs/2026-12-22-hold-recovery.rst` and its last step, the slice views, in
+`runs/2026-12-22-slice-view-wires.rst`. CI (`.ci/run`, with an empty HOME)
+passed in 1,376 s in a clean clone of commit 238a27b, its 18 parts side by
+side and beside the release run's layout stages; the longest chain was the
+benches and the slice's function checks.
 
 RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
 no RTL has changed since. The outline is 464.9 x 232.5 um (108,072 um2 in
@@ -82,22 +84,19 @@ Open:
   and typical-only views, as said above.
 - Six top mutants and two slice mutants survive in the release run's
   draw. `doc/verification.rst` gives each one's reason.
-- Of the top's 4,511 hold-repair cells, 2,803 serve registers whose launch
+- Of the top's 5,100 hold-repair cells, 2,904 serve registers whose launch
   and capture clocks part at the root of the tree that the tree builder
-  makes, and 1,005 serve registers fed from input ports at their budgets.
+  makes, and 1,390 serve registers fed from input ports at their budgets.
   Neither class was changed.
-- The top's worst setup path at sign-off (+13.1 ps) is the feed-through
-  from `scan_in[31]` to `u_slice3/scan_in[7]`, which the slice's new chain
-  order made 31 ps harder; starting each chain's piece nearer its pin was
-  not tried.
-- The hand-off read-back differs from sign-off by 6.1 ps (SS) and 1.4 ps
-  (FF) on the top's functional setup, since sign-off's top run reads the
-  slice views of the flow and the hand-off's slice views come from sign-off's
-  extraction (see Release 1.1). The other 14 slacks agree within 0.13 ps.
+- With the new slice views the top's tree reaches the slices' clock pins
+  with slews of 28 to 38 ps (15 to 21 ps before) and clocks the top's
+  registers about 22 ps later, which raised the boundary class by 443 cells
+  and the port skew to 32.2 ps (46.9 ps allowed). The cause in the tree
+  builder was not looked into.
 
 ## Release 1.1
 
-Release 1.1 is commit 4c15597. It keeps the RTL, the benches, the
+Release 1.1 is commit 93741a7. It keeps the RTL, the benches, the
 specification's margins and the port budgets of release 1.0, and removes
 hold buffering at its causes:
 
@@ -109,25 +108,27 @@ hold buffering at its causes:
 - The slice's node banks sit one level higher up their clock branch, ahead of
   the registers that write them.
 - SLVT cells with setup to spare go back to LVT after routing.
+- The slice's timing views, which the top is laid out and signed off
+  against, are written on the same extraction as sign-off's.
 
 Hold-repair cells fell from 3,062 to 1,323 in the slice and from 16,404 to
-4,511 at the top, cell area from 7,599 to 7,430 um2 and from 16,733 to
-15,664 um2, and power from 82.9 to 82.6 mW and from 363.8 to 362.2 mW. Setup
-at the top is 2.1 ps below release 1.0's, within the 3 ps allowed; the
-slice's setup and the hold at both levels are better, and the shift mode
-keeps over 750 ps of setup. From a clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave SIGNOFF PASS at
-both with nothing open, and the project's checks passed: flat timing in both
-modes, the scan shift of all 40 chains, the four-state simulation, floorplan
-and scan, SLVT share, withdrawn shape, south-pin order, the hold-cell count
-and the equivalence of both final netlists. `make handoff` then built the
-views of both levels. `make handoff-readback` matched 14 of the 16 slacks
-within 0.13 ps and failed on two: the top's functional setup read 19.26 ps
-at SS and 248.85 ps at FF on the hand-off views, against 13.14 ps and 247.43
-ps in sign-off. The top's worst setup path now ends at a slice scan input,
-and the top's sign-off times it with the slice views of the flow, while the
-hand-off views are written from sign-off's extraction. This stays open in
-`signoff/pending`.
+5,100 at the top, cell area from 7,599 to 7,430 um2 and from 16,733 to
+15,722 um2, and power from 82.9 to 82.6 mW and from 363.8 to 362.7 mW. Setup
+is better than release 1.0's at both levels (+26.9 and +18.0 ps against
++23.7 and +15.2 ps), as is hold (+9.7 and +6.2 ps against +7.1 and +5.6 ps),
+and the shift mode keeps over 740 ps of setup. From a clean checkout of it,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
+SIGNOFF PASS at both with nothing open, and the project's checks passed: flat
+timing in both modes, the scan shift of all 40 chains, the four-state
+simulation, floorplan and scan, SLVT share, withdrawn shape, south-pin order,
+the hold-cell count and the equivalence of both final netlists. `make
+handoff` then built the views of both levels, and `make handoff-readback`
+matched all 16 slacks within 0.13 ps.
+
+An earlier release run, of commit 4c15597, passed sign-off and every project
+check in the same way, but its hand-off read-back differed by 6.1 ps on the
+top's functional setup, because the flow's slice views then came from the
+layout tool's own extraction. That commit is not a release.
 
 Not checked in the release: the DRC windows that no seed drew, the SRAMs'
 own timing and power beyond their stated views, TT in the hand-off
