@@ -10,7 +10,7 @@ to place, power, clock and time eight engines. The ports, words and registers
 are given in :doc:`interface`.
 
 Unless a figure names another run, it comes from the release run of commit
-4c15597 (release 1.1), ``make signoff`` with the release bars from a clean
+93741a7 (release 1.1), ``make signoff`` with the release bars from a clean
 checkout, which ended in SIGNOFF PASS at both levels.
 
 Outline and pins
@@ -74,7 +74,7 @@ That is 45 pads of each net. The 15 um strip east of the last whole tile has
 no bump.
 
 On the sustained workload (the top bench's ``workload`` run) the engine draws
-362.2 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 354.4 mW
+362.7 mW at sign-off's power corner, TT at 0.70 V and 25 C, of which 354.4 mW
 is in the macros. This is an estimate, because each 128x64 memory is taken to
 draw 1.5 mW and each 256x128 memory 3.0 mW, and the activity comes from a run
 without cell delays, so glitch power is left out. Each slice counts with the
@@ -144,27 +144,27 @@ Clock insertion delay, as the mean of the registers' early and late arrival
      - TT
      - FF
    * - top ``core_clk`` registers
-     - 365.8 ps
-     - 270.0 ps
-     - 216.3 ps
+     - 392.4 ps
+     - 292.1 ps
+     - 236.0 ps
    * - top ``apb_clk`` registers
-     - 218.1 ps
-     - 163.5 ps
-     - 132.4 ps
+     - 241.2 ps
+     - 179.3 ps
+     - 143.7 ps
    * - slice registers, from the slice's ``core_clk`` pin
      - 227.5 ps
      - 171.8 ps
      - 140.4 ps
 
-The top's tree reaches the four slices' pins at 139.3 to 150.4 ps (SS, late,
+The top's tree reaches the four slices' pins at 149.8 to 160.0 ps (SS, late,
 the clock stage's report of the top with estimated wires), so a slice
-register sees about 375 ps from the engine's pin at SS, close to the top's
+register sees about 385 ps from the engine's pin at SS, close to the top's
 own registers. The four context memories are sinks of the same tree, one
 level ahead of the registers: flat timing across both levels puts their
-clock pins at 342.8 to 373.1 ps at SS and 179.0 to 194.9 ps at FF, against a
-median of 386.5 ps and 198.9 ps over every ``core_clk`` register of both
-levels. The port registers of ``core_clk`` spread 19.2 ps about their mean at
-SS (at most 46.9 ps allowed), and those of ``apb_clk`` 0.9 ps.
+clock pins at 373.6 to 405.3 ps at SS and 198.4 to 209.6 ps at FF, against a
+median of 403.8 ps and 211.4 ps over every ``core_clk`` register of both
+levels. The port registers of ``core_clk`` spread 32.2 ps about their mean at
+SS (at most 46.9 ps allowed), and those of ``apb_clk`` 1.3 ps.
 
 - Both resets are asynchronous inputs, synchronized inside the block. Either
   may be asserted alone. A core reset loses every quote in flight, which the
@@ -220,8 +220,8 @@ neither side. The minimum outside delay is zero throughout.
 The stream and APB shares are the specification's targets (locked in
 ``signoff/ivs_engine.limits.toml``), and the scan and reset shares are set in
 ``signoff/ivs_engine.toml``. In the release run the worst output path
-(``result_valid``, from the core reset's synchronizer) meets its budget with
-94.3 ps to spare at SS.
+(``result_data[102]``, from the egress queue's first entry) meets its budget
+with 127.8 ps to spare at SS.
 
 Hand-off views
 --------------
@@ -275,17 +275,18 @@ those libraries with the condition taken off that arc, as sign-off does and as
 
 ``make handoff-readback`` reads the views back in fresh sessions and fails
 when a slack differs from sign-off's by more than 1 ps or cannot be read. On
-the views of the release run of 4c15597, 14 of the 16 slacks (both levels,
-both modes, setup and hold at SS and FF) agreed within 0.13 ps, and the
-top's hold at FF read 8.810 ps against 8.830 ps. The top's functional setup
-did not: 19.263 ps at SS and 248.847 ps at FF on the hand-off views, against
-13.139 ps and 247.432 ps in sign-off. Its worst path at SS runs from
-``scan_in[31]`` to ``u_slice3/scan_in[7]``, and the top's sign-off times the
-slice from the views that the flow writes with its own extraction, while the
-hand-off's slice views are written from sign-off's extraction. The parent's
-figure with the hand-off views is therefore the higher one. The item stands
-open in ``signoff/pending``. With release 1.0's views all 16 agreed within
-0.67 ps (``runs/2026-12-21-handoff-readback``).
+the views of the release run of 93741a7 all 16 slacks (both levels, both
+modes, setup and hold at SS and FF) agreed within 0.13 ps. The top's
+functional setup read 18.142 ps at SS on the hand-off views against
+18.039 ps in sign-off, and its hold at FF 6.235 ps in both.
+
+The slice's views that the top is laid out and signed off against are
+written on the same extraction as sign-off's, and equal the hand-off's slice
+views. When they came from the layout tool's own extraction, the top's
+functional setup read 6.1 ps higher on the hand-off views than in sign-off,
+on a path into a slice's scan input (``runs/2026-12-22-slice-view-wires``).
+A parent that characterizes the slice again must therefore use the hand-off
+SPEF.
 
 Withdrawn memory shape
 ----------------------
@@ -301,7 +302,7 @@ cannot read. The parent runs it on its own netlist, DEF and macro list:
    python3 scripts/check_withdrawn.py parent_macros.tsv parent.v parent.def
 
 On the hand-off netlists, the final DEFs of both levels and the run-time
-kit's list (release run of 4c15597), it printed::
+kit's list (release run of 93741a7), it printed::
 
    ok   build/kit/macros.tsv: 0 of fakeram_256x64
    ok   build/handoff/lattice_slice/lattice_slice.v: 0 of fakeram_256x64
@@ -332,7 +333,7 @@ figures are:
      - ``make bench-top`` (run ``workload``) on the RTL of commit 1179a21
    * - top bench in sign-off
      - 2,181 (feedback 45 to 48 cycles)
-     - sign-off of the top in the release run, commit 4c15597
+     - sign-off of the top in the release run, commit 93741a7
    * - reference model
      - 2,181.0 (next trial 48 or 62 cycles after the root)
      - ``python3 -m model.study`` at commit 1179a21
@@ -368,6 +369,6 @@ After a new layout and sign-off, the figures above are taken again with:
 South-edge pin order
 --------------------
 
-West to east, as placed in the release layout (commit 4c15597).
+West to east, as placed in the release layout (commit 93741a7).
 
 .. include:: south_pins.rst

@@ -271,6 +271,11 @@ are the two general ones and four of the control ones above
 ``ivs_egress.sv:196``). The slice again caught 29 of 30 and 19 of 20, with
 the same two survivors.
 
+The release run of commit 93741a7, which changed only the top's layout, drew
+the same mutants at both levels with the same verdicts. Three mutants of the
+top's draw were first caught by the ``apb_reset`` run, where the earlier run
+had first caught them with ``eight``.
+
 We found no port-visible effect for the remaining survivors, so no test can
 catch them:
 
