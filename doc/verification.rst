@@ -272,9 +272,9 @@ are the two general ones and four of the control ones above
 the same two survivors.
 
 The release run of commit 93741a7, which changed only the top's layout, drew
-the same mutants at both levels with the same verdicts. Three mutants of the
-top's draw were first caught by the ``apb_reset`` run, where the earlier run
-had first caught them with ``eight``.
+the same mutants at both levels with the same verdicts. For three of the top's
+caught mutants the report names the ``apb_reset`` run as the catching run,
+where the earlier run named ``eight``.
 
 We found no port-visible effect for the remaining survivors, so no test can
 catch them:
