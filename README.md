@@ -61,9 +61,10 @@ handoff-readback` matched all 16 slacks of sign-off within 1 ps.
 `signoff/pending` is empty. The round that led to the release is recorded in
 `runs/2026-12-22-hold-recovery.rst` and its last step, the slice views, in
 `runs/2026-12-22-slice-view-wires.rst`. CI (`.ci/run`, with an empty HOME)
-passed in 1,376 s in a clean clone of commit 238a27b, its 18 parts side by
-side and beside the release run's layout stages; the longest chain was the
-benches and the slice's function checks.
+passed in 406 s in a clean clone of commit 05977bb, its 18 parts side by
+side on an otherwise idle machine. Its longest part was the top's function
+checks (383 s). Its layouts gave the release's figures again (1,323 and
+5,100 hold-repair cells, 7,430.14 and 15,722.47 um2, SLVT 7.5% and 11.2%).
 
 RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
 no RTL has changed since. The outline is 464.9 x 232.5 um (108,072 um2 in
