@@ -1,19 +1,19 @@
 name,figure,value
 ivs_engine,bench_feedback_cycles,45
 ivs_engine,bench_pricing_cycles,2181
-ivs_engine,cell_area_um2,15663.7
+ivs_engine,cell_area_um2,15722.5
 ivs_engine,core_area_um2,105078
 ivs_engine,die_area_um2,108072
 ivs_engine,excepted_endpoints,1056
 ivs_engine,exceptions,10
-ivs_engine,hold_slack_ns,0.00883
+ivs_engine,hold_slack_ns,0.006235
 ivs_engine,max_delays_ns,0.937
 ivs_engine,period_ns,0.937
 ivs_engine,power_mw,362.169
-ivs_engine,setup_slack_ns,0.013139
+ivs_engine,setup_slack_ns,0.018039
 ivs_engine,synth_cells,85650
 ivs_engine,timed_endpoints,77868
-ivs_engine,wire_length_um,760151
+ivs_engine,wire_length_um,763851
 lattice_slice,bench_pricing_cycles,2181
 lattice_slice,cell_area_um2,7430.14
 lattice_slice,core_area_um2,17396.9
