@@ -10,6 +10,7 @@ OUTSIDE = 2
 RANGE = 3
 
 MAX_ITERATIONS = 12
+LIMIT_MIN = 3
 
 
 @dataclass
@@ -35,8 +36,27 @@ class Result:
         )
 
 
-def solve(quote, config, pricer=root):
+def limit_schedule(limit):
+    """Limit at the test after each pricing, from a fixed limit or a function of the pricing count."""
+    schedule = limit if callable(limit) else (lambda i: limit)
+
+    def checked(i):
+        value = schedule(i)
+        if not LIMIT_MIN <= value <= MAX_ITERATIONS:
+            raise ValueError("iteration limit %r outside %d to %d" % (value, LIMIT_MIN, MAX_ITERATIONS))
+        return value
+
+    return checked
+
+
+def changed_limit(old, new, after):
+    """Limit that the core takes from new after the test of pricing `after` (0 means from the start)."""
+    return lambda i: old if i <= after else new
+
+
+def solve(quote, config, pricer=root, limit=MAX_ITERATIONS):
     """Whole search of one quote, as the engine retires it."""
+    limit_at = limit_schedule(limit)
     c = constants(quote, config)
     if c is None:
         return Result(tag=quote.tag, volatility=0, price=0, iterations=0, status=RANGE, floored=0)
@@ -69,7 +89,7 @@ def solve(quote, config, pricer=root):
             return retire(OUTSIDE, sigma_a, price_a, i)
         if i == 2 and diff < 0:
             return retire(OUTSIDE, sigma, price, i)
-        if i == MAX_ITERATIONS:
+        if i >= limit_at(i):
             return retire(MAXITER, sigma, price, i)
 
         # BRACKET
@@ -95,3 +115,15 @@ def solve(quote, config, pricer=root):
                 result.bisections += 1
         sigma_a, price_a, sigma = sigma, price, following
     raise AssertionError("search ran past its last iteration")
+
+
+def trajectory(quote, config, old, new, pricer=root):
+    """Results of one quote whose limit moves from old to new, indexed by the pricings tested under old."""
+    prices = {}
+
+    def cached(trial):
+        if trial not in prices:
+            prices[trial] = pricer(trial)
+        return prices[trial]
+
+    return [solve(quote, config, cached, changed_limit(old, new, after)) for after in range(MAX_ITERATIONS + 1)]

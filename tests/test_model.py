@@ -9,7 +9,8 @@ from model.arith import MASK32, ONE, exp2, fixed, isqrt, mulnorm, norm
 from model.lattice import SATURATED, Trial, factors, levels, root, setup, terminal_spots
 from model.quote import Config, Quote, constants
 from model.schedule import DEPTH, ROOT_DELAY, SEED, group_count, pricing_time, simulate, sustained
-from model.search import CONVERGED, MAXITER, OUTSIDE, RANGE, Result, solve
+from model.search import (CONVERGED, LIMIT_MIN, MAX_ITERATIONS, MAXITER, OUTSIDE, RANGE, Result, changed_limit,
+                          solve, trajectory)
 from model.study import ACCURACY_LIMIT, accuracy_case
 from model.vectors import HEADER, make_quote
 
@@ -301,6 +302,88 @@ def test_tolerance_zero_stops_at_twelve():
     result = solve(make_quote(111.1, 100.0, 1.215, 0.03, market, 31, 0, 8), Config(tolerance=0))
     assert result.status == MAXITER and result.iterations == 12 == len(result.trials)
     assert result.volatility == result.trials[-1][0]
+
+
+# ITERATION LIMIT
+def unconverged_quote(tag=9):
+    market = reference.price(1.111, 1.215, 0.03, 0.55, 31, 0) * 100.0
+    return make_quote(111.1, 100.0, 1.215, 0.03, market, 31, 0, tag), Config(tolerance=0)
+
+
+def test_default_limit_is_twelve():
+    quote, config = unconverged_quote()
+    assert solve(quote, config) == solve(quote, config, limit=12)
+    for name in ("limits", "maxiter", "random"):
+        config = Config(*read_words("top_%s_config.mem" % name))
+        for word in read_words("top_%s_quotes.mem" % name)[:8]:
+            quote = Quote.from_word(word)
+            assert solve(quote, config, limit=MAX_ITERATIONS).word() == solve(quote, config).word()
+
+
+@pytest.mark.parametrize("limit", range(LIMIT_MIN, MAX_ITERATIONS + 1))
+def test_limit_stops_an_unconverged_quote(limit):
+    quote, config = unconverged_quote()
+    full = solve(quote, config)
+    result = solve(quote, config, limit=limit)
+    assert (result.status, result.iterations) == (MAXITER, limit)
+    assert result.trials == full.trials[:limit]
+    assert result.volatility == full.trials[limit - 1][0]
+    assert result.floored == full.floored
+
+
+def test_convergence_is_tested_before_the_limit():
+    market = reference.price(1.05, 0.5, 0.03, 0.35, 63, 0) * 100.0
+    quote = make_quote(105.0, 100.0, 0.5, 0.03, market, 63, 0, 3)
+    natural = solve(quote, Config())
+    assert natural.status == CONVERGED and natural.iterations >= 4
+    at_limit = solve(quote, Config(), limit=natural.iterations)
+    assert at_limit.word() == natural.word()
+    below = solve(quote, Config(), limit=natural.iterations - 1)
+    assert (below.status, below.iterations) == (MAXITER, natural.iterations - 1)
+
+
+def test_lowest_limit_keeps_the_outside_decision():
+    for market in (0.5, 95.0):
+        quote = make_quote(100.0, 100.0, 1.0, 0.05, market, 15, 0, 1)
+        result = solve(quote, Config(), limit=LIMIT_MIN)
+        assert result.word() == solve(quote, Config()).word()
+        assert (result.status, result.iterations) == (OUTSIDE, 2)
+
+
+@pytest.mark.parametrize("limit", [0, 1, 2, 13, 15])
+def test_limit_outside_the_register_range_is_refused(limit):
+    quote, config = unconverged_quote()
+    with pytest.raises(ValueError):
+        solve(quote, config, limit=limit)
+
+
+def test_lowered_limit_stops_at_the_next_test():
+    quote, config = unconverged_quote()
+    full = solve(quote, config)
+    results = trajectory(quote, config, 12, 5)
+    assert len(results) == MAX_ITERATIONS + 1
+    for after, result in enumerate(results):
+        stop = min(max(5, after + 1), MAX_ITERATIONS)
+        assert (result.status, result.iterations) == (MAXITER, stop)
+        assert result.volatility == full.trials[stop - 1][0]
+        assert result.word() == solve(quote, config, limit=changed_limit(12, 5, after)).word()
+
+
+def test_raised_limit_runs_on_to_the_new_one():
+    quote, config = unconverged_quote()
+    results = trajectory(quote, config, 5, 9)
+    assert [result.iterations for result in results] == [9] * 5 + [5] * 8
+    assert results[0].word() == solve(quote, config, limit=9).word()
+    assert results[-1].word() == solve(quote, config, limit=5).word()
+
+
+def test_changed_limit_never_passes_twelve():
+    quote, config = unconverged_quote()
+    for old in range(LIMIT_MIN, MAX_ITERATIONS + 1):
+        for new in range(LIMIT_MIN, MAX_ITERATIONS + 1):
+            for result in trajectory(quote, config, old, new):
+                assert min(old, new) <= result.iterations <= MAX_ITERATIONS
+                assert result.iterations == len(result.trials)
 
 
 # SCHEDULE
