@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below came with a failing case, and the plan now carries
 the fix. A second reading of the plan gave the cases S1 to S5, a reading
-of the landed design the cases L1 to L3, and a review of the clock-ordered
-scan chains and bank clocks the cases C1 to C6. Every row names the test or
-run that covers it. No requirement was eased.
+of the landed design the cases L1 to L3, a review of the clock-ordered
+scan chains and bank clocks the cases C1 to C6, and a review of the plan of
+ECO 1 (revision 2) the cases E1 to E4. Every row names the test or run that
+covers it. No requirement was eased.
 
 First review
 ------------
@@ -295,3 +296,83 @@ given only the requirements, the specification and the integration notes.
        before it, as in the first stitch.
      - sign-off's crossings check and ``make check-floorplan`` (chain ends)
 
+ECO 1, programmable iteration limit
+-----------------------------------
+
+Revision 2 adds the ITER_LIMIT register as an ECO on the routed top of
+release 1.1. Its plan was reviewed by a reviewer given only the requirements,
+the plan and the released project, who worked through ordinary operation,
+the limits, mode changes and the budgets. The retire rule held in every case
+tried: the tests at i = 1, 2 and 12, a limit lowered, raised or refused in
+mid-traffic, and each reset alone. The four faults below lie outside the RTL
+change.
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.1's tests do not carry over to revision 2, in the bench or
+       outside it. The top bench's ``apb`` run lists 0x028 as unmapped, and
+       in revision 2 a read there returns ITER_LIMIT without ``pslverr``, so
+       the run fails. The four-state bench expects ID 0x49565301 and reads
+       0x49565302. The secant's unit bench is built from release 1.1's RTL
+       and never sees the new compare.
+     - serious
+     - The test changes are patches against the top bench, the four-state
+       bench and the unit benches, applied to copies beside the patched RTL.
+       0x028 leaves the unmapped list (0x02C stays on it), the expected ID is
+       0x49565302, and the unit benches build from the patched RTL. Release
+       1.1's tests stay as they are.
+     - ``make eco-bench``, ``make eco-fourstate`` and ``make eco-units`` on
+       the patched copies, and release 1.1's bench, four-state and unit runs
+       still passing on release 1.1
+   * - E2
+     - The four flops of the core's copy of L share one load and one leaf.
+       Placed next to their nearest flop on the same leaf, all four land on
+       one chain, which then holds 1,078 flops against 1,073 on the shortest,
+       and the floorplan check's balance (a spread of at most one flop)
+       fails.
+     - minor
+     - Each new ``core_clk`` flop goes on a different chain of 1,073 flops,
+       next to that chain's nearest flop under the same clock gate where
+       there is one. Where there is none, a hold cell on its scan input is
+       accepted.
+     - the floorplan check's chain trace and balance on the revision-2 top,
+       and the scan shift through all 40 chains of the revision-2 top
+   * - E3
+     - The plan repaired hold on extracted wires after the detailed route and
+       then filled, so the new hold cells' nets stay unrouted and sign-off's
+       routing check fails. The new ITER_LIMIT flops take ``apb_pwdata``,
+       whose minimum input delay is 0, a class of path that needed hold cells
+       in release 1.1.
+     - serious
+     - Hold and setup are repaired inside the incremental global route,
+       before the detailed route, in the order of release 1.1's own ECO
+       stage. Nothing is added after the last detailed route.
+     - sign-off's routing and timing checks on the ECO's configuration
+       (``ivs_engine_eco1``), and the ECO's ``cells_added`` figure
+   * - E4
+     - The configuration bundle's qualified crossing names
+       ``core_sigma_lo``, ``core_sigma_hi`` and ``core_tolerance`` as its
+       ends. The path from ``bundle_q[99:96]`` into the core's copy of L
+       matches no entry, and sign-off's crossings check fails.
+     - minor
+     - The ECO's sign-off configuration lists the core's copy of L in the
+       same entry, beside the other three.
+     - sign-off's crossings check on the ECO's configuration
+
+The same reading also brought these points into the plan. The clock gate
+enable of the configuration registers changes with the refused write, so the
+copied cones cover every changed sequential cell, gates included. The fill is
+removed first and put back last. The new bench runs stay short, and an
+undecided equivalence point is fixed in the synthesis of the patched RTL,
+never in the check.

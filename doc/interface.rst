@@ -6,6 +6,11 @@ This note gives what is seen at the ports and registers of ``ivs_engine`` and
 arithmetic section of the specification (:doc:`specification`), and nowhere
 else.
 
+The note describes revision 2, which adds the ITER_LIMIT register to release
+1.1. Where revision 1 (release 1.1) behaves differently, the text says so.
+With ITER_LIMIT at its reset value of 12, every result, cycle count and
+counter of revision 2 equals revision 1's.
+
 Clocks and resets
 -----------------
 
@@ -171,7 +176,8 @@ The status codes mean:
      - the last lattice price lies within the tolerance of the market price
    * - 1
      - MAXITER
-     - twelve pricings ran without convergence; the last trial is reported
+     - the count reached the iteration limit without convergence; the last
+       trial is reported
    * - 2
      - OUTSIDE
      - the market price lies outside the prices of the two bracket ends; the
@@ -206,13 +212,14 @@ APB
      - high in every access phase, low while the APB domain is in reset
    * - ``apb_pslverr``
      - out
-     - high in the access phase of an access to an unmapped address or a
-       write to a read-only register
+     - high in the access phase of an access to an unmapped address, a
+       write to a read-only register or a refused write of ITER_LIMIT
 
 An access has no wait state unless the APB domain is in reset, in which case
 it is held until the reset ends and then completes: a read returns the reset
-value, and a write takes effect. STATUS bit 0 is set from a write of a
-configuration register until the core holds the written values.
+value, and a write takes effect. STATUS bit 0 is set from a taken write of a
+configuration register (SIGMA_LO, SIGMA_HI, TOLERANCE or ITER_LIMIT) until
+the core holds the written values.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -225,8 +232,8 @@ configuration register until the core holds the written values.
    * - 0x000
      - ID
      - RO
-     - 0x49565301
-     - block identifier and revision
+     - 0x49565302
+     - block identifier and revision (0x49565301 in revision 1)
    * - 0x004
      - SIGMA_LO
      - RW
@@ -273,10 +280,38 @@ configuration register until the core holds the written values.
      - RO
      - 0
      - largest feedback latency seen since the core reset, in cycles
+   * - 0x028
+     - ITER_LIMIT
+     - RW
+     - 0x0000000C
+     - bits 3:0: iteration limit L, 3 to 12; bits 31:4 read zero
+
+The register index is ``apb_paddr[11:2]``, and the last mapped index is
+0x00A, so offsets 0x02C and above are unmapped. Revision 1 has no ITER_LIMIT.
+Its last index is 0x009, and an access to 0x028 is an unmapped access with
+``apb_pslverr``.
 
 The counters wrap at 2^32. Feedback latency is counted from the cycle in
 which a slice drives ``root_valid`` to the cycle in which that slot's next
 ``trial_valid`` reaches the slice's port.
+
+Iteration limit
+~~~~~~~~~~~~~~~
+
+A quote that has neither converged nor fallen outside its bracket retires
+with status MAXITER at the first test at which its count is L or more (the
+search in the specification gives the rule). A write of ITER_LIMIT is taken
+only if its whole 32-bit word lies in 3 to 12. Any other word (0, 2, 13 or
+0x10000003, for example) is refused:
+
+- ``apb_pslverr`` is high in the write's access phase,
+- the register keeps its value,
+- STATUS bit 0 is not set by the write, and
+- no configuration transfer starts.
+
+The lower bound keeps the OUTSIDE test after the second pricing, and the
+upper bound is revision 1's fixed limit, so the iterations field never
+exceeds 12.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -337,20 +372,29 @@ Around a reset the interval is not kept:
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-SIGMA_LO, SIGMA_HI and TOLERANCE live in the APB domain. The core holds a
-copy, which a request and acknowledge handshake brings up to date after each
-write. The core's copy always ends equal to the APB registers.
+SIGMA_LO, SIGMA_HI, TOLERANCE and ITER_LIMIT live in the APB domain. The
+core holds a copy, which a request and acknowledge handshake brings up to date
+after each taken write. The four values cross together as one bundle of
+96 + 4 bits, so the core never holds a mix of old and new values, and its
+copy always ends equal to the APB registers.
 
 - A write is sent as soon as any transfer in progress ends. Writes that land
   during a transfer are sent together by the next one.
 - The bracket is captured into a quote's context when the quote is taken, so
   a bracket change applies to quotes taken after the core's copy changes. A
   tolerance change applies from the next convergence test.
-- After a core reset ends, the core asks for the whole configuration and
-  keeps ``quote_ready`` low until it has arrived.
+- A limit change applies from each quote's next test. A quote whose count is
+  already at or past a lowered limit retires MAXITER at its next test, with
+  its own count (between the new limit and the old) and its last trial. A
+  raised limit lets the quotes in flight go on to the new limit.
+- A core reset puts the core's copy back to the reset values (L = 12). After
+  the reset ends, the core asks for the whole configuration, takes the APB
+  registers' values, ITER_LIMIT included, and keeps ``quote_ready`` low until
+  they have arrived.
 - After an APB reset ends, the registers hold their reset values, and these
-  are sent to the core. Quotes in flight keep their bracket and use the new
-  tolerance from their next test.
+  are sent to the core. Until the transfer completes, the core keeps its
+  copy. Quotes in flight then keep their bracket, and use the new tolerance
+  and the limit of 12 from their next test.
 
 What a reset of one domain alone does
 -------------------------------------
@@ -364,14 +408,15 @@ What a reset of one domain alone does
    * - ``core_rst_n`` alone
      - every quote in flight and every queued result is lost; counters clear;
        ``quote_ready`` and ``result_valid`` low from the edge at which the
-       synchronized reset asserts; after release the configuration is fetched,
-       then ``quote_ready`` rises
+       synchronized reset asserts; the core's copy of the configuration
+       returns to the reset values (L = 12); after release the configuration,
+       ITER_LIMIT included, is fetched, then ``quote_ready`` rises
      - registers keep their values; counter registers keep the last snapshot,
        then follow the cleared counters; STATUS bit 1 low until the
        configuration has arrived
    * - ``apb_rst_n`` alone
-     - quotes and results carry on; the reset values of SIGMA_LO, SIGMA_HI
-       and TOLERANCE arrive after release and apply as above
+     - quotes and results carry on; the reset values of SIGMA_LO, SIGMA_HI,
+       TOLERANCE and ITER_LIMIT (12) arrive after release and apply as above
      - registers take their reset values; ``apb_pready`` low from the edge at
        which the synchronized reset asserts
 

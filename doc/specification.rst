@@ -6,9 +6,10 @@ strike, expiry, rate, market price, steps, call or put, tag) enters on a
 256-bit stream. The engine prices the option by backward induction on a
 recombining binomial lattice at a trial volatility, compares the lattice
 price with the market price, and moves the volatility by a bracketed secant
-step until the two agree within a tolerance or twelve pricings have run. The
-result (tag, volatility, price, iterations, status) leaves on a 128-bit
-stream, in the order in which quotes finish.
+step until the two agree within a tolerance or the quote reaches its
+iteration limit, at most twelve pricings. The result (tag, volatility, price,
+iterations, status) leaves on a 128-bit stream, in the order in which quotes
+finish.
 
 Four lattice slices (``u_slice0`` to ``u_slice3``, module ``lattice_slice``)
 do the induction, each for two quotes at a time. The top (``ivs_engine``)
@@ -16,6 +17,13 @@ holds 256 quote contexts, the scheduler, the secant unit and the lattice
 set-up. It sends each trial's constants to a slice and takes the root value
 back. The ports, the quote and result words, the registers and the reset
 behaviour are given in :doc:`interface`.
+
+This is revision 2. It adds one APB register, ITER_LIMIT, through which
+software can lower the number of pricings after which a quote that has not
+converged retires. Revision 2 is built as an ECO on the routed top of release
+1.1 (revision 1), so the slices, ports, pins, clocks, memories, outline and
+floorplan below are those of release 1.1. Its RTL is kept as a change against
+release 1.1's, which stays buildable and signed off beside it.
 
 The engine is built in ASAP7 for 1.067 GHz (937 ps) at SS, 0.63 V, 100 C,
 with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
@@ -246,7 +254,7 @@ price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
    elif i == 1:                          next trial hi
    elif i == 2 and P_a - mk > 0:         retire OUTSIDE, report (sigma_a, P_a)
    elif i == 2 and diff < 0:             retire OUTSIDE, report (sigma_i, P)
-   elif i == 12:                         retire MAXITER, report (sigma_i, P)
+   elif i >= L:                          retire MAXITER, report (sigma_i, P)
    else:
        if i >= 3: (lo if diff < 0 else hi) = sigma_i
        ga   = P_a - mk
@@ -258,10 +266,19 @@ price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
            next = sigma_i - step
            if next <= lo or next >= hi:               next = (lo + hi) >> 1
 
-TOLERANCE is the core's copy at the time of the test. The iteration count
-reported is i, the number of pricings, the two bracket ends included. The
-reported price is ``sat32((P * K) >> 24)`` in Q16.16. A RANGE result has the
-floored bit clear.
+TOLERANCE and the iteration limit L (ITER_LIMIT, 3 to 12) are the core's
+copies at the time of the test. The iteration count reported is i, the number
+of pricings, the two bracket ends included. The reported price is
+``sat32((P * K) >> 24)`` in Q16.16. A RANGE result has the floored bit clear.
+
+The limit test is i >= L rather than i == L. A quote whose count has already
+passed a lowered limit then stops at its next test, where an equality test
+would let it run past 12 and wrap its 4-bit count. The CONVERGED and OUTSIDE
+tests and their order are those of revision 1, and since L is at least 3, no
+quote retires MAXITER before its OUTSIDE decision at i = 2. Revision 1 has no
+limit register and retires MAXITER at exactly i = 12. The limit is compared in
+the secant's first stage, in place of revision 1's compare with the constant
+12, so the step's latency and the feedback budget are unchanged.
 
 Accuracy
 ~~~~~~~~
@@ -371,10 +388,12 @@ APB and configuration
 ~~~~~~~~~~~~~~~~~~~~~
 
 The register file runs on ``apb_clk``. The configuration bundle (SIGMA_LO,
-SIGMA_HI, TOLERANCE) crosses to ``core_clk`` with a four-phase request and
-acknowledge through two-flop synchronizers, held stable while the request is
-high. The counter snapshot crosses back the same way, continuously. The
-outcomes are in :doc:`interface`.
+SIGMA_HI, TOLERANCE and the four bits of ITER_LIMIT, 100 bits in all)
+crosses to ``core_clk`` with a four-phase request and acknowledge through
+two-flop synchronizers, held stable while the request is high. A refused
+write of ITER_LIMIT neither loads the register nor starts a transfer. The
+counter snapshot crosses back the same way, continuously. The outcomes are in
+:doc:`interface`.
 
 Resets, clock gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -612,6 +631,16 @@ and the slices' pins carry
 the same functional signals in both netlists. The shift path from a slice's
 last flop to the first top flop of its segment crosses the boundary like any
 port path, and is timed in the shift mode at both levels and flat.
+
+The figures above are release 1.1's. Revision 2 adds four ``core_clk`` flops
+at the top (the core's copy of L) and eight ``apb_clk`` flops (ITER_LIMIT and
+the bundle's four new bits). The ECO puts each new ``core_clk`` flop on a
+different chain of 1,073 flops, next to that chain's nearest flop under the
+same clock gate or leaf. Where the chain has no flop there, a hold cell on
+the new flop's scan input is accepted. Every ``core_clk`` chain then still
+holds 1,073 or 1,074 flops. The new ``apb_clk`` flops join chain 39. Each new
+flop is clocked from the nearest leaf of its own clock and gate, and chain
+ends and scan ports do not move.
 
 Size
 ----
