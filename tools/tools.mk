@@ -24,3 +24,13 @@ define layout
 	  laypnr -threads $(THREADS) -exit flow/$(1)/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(3).log 2>&1 \
 	  || (tail -n 20 $(BUILD)/$(1)/logs/$(2)$(3).log; false)
 endef
+
+# gatesyn into a folder of its own: $(call synthesize_into,TOP,FOLDER,SOURCES,MACROS,BLACKBOXES)
+# A changed copy of a level is synthesized with the level's own script, SDC and settings.
+define synthesize_into
+	@mkdir -p $(2)
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_MACROS="$(4)" SYNTH_BLACKBOX="$(5)" \
+	SYNTH_SDC=constraints/$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	  gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 || (tail -n 20 $(2)/synth.log; false)
+	@grep -h 'FLOW-040' $(2)/synth.log
+endef
