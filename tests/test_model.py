@@ -12,6 +12,7 @@ from model.schedule import DEPTH, ROOT_DELAY, SEED, group_count, pricing_time, s
 from model.search import (CONVERGED, LIMIT_MIN, MAX_ITERATIONS, MAXITER, OUTSIDE, RANGE, Result, changed_limit,
                           solve, trajectory)
 from model.study import ACCURACY_LIMIT, accuracy_case
+from model import limit_vectors
 from model.vectors import HEADER, make_quote
 
 CASES = Path(__file__).parent / "cases"
@@ -553,3 +554,33 @@ def test_top_sets_cover_every_status():
     for name in ("workload", "limits", "maxiter", "bounds", "random"):
         seen |= {(word >> 100) & 3 for word in read_words("top_%s_results.mem" % name)}
     assert seen == {CONVERGED, MAXITER, OUTSIDE, RANGE}
+
+
+@pytest.mark.parametrize("name", sorted(limit_vectors.SETS))
+def test_limit_vectors_regenerate_unchanged(name, tmp_path):
+    limit_vectors.write_sets(tmp_path, {name})
+    for part in ("quotes", "results", "config"):
+        file = "top_%s_%s.mem" % (name, part)
+        assert (tmp_path / file).read_text() == (CASES / file).read_text()
+
+
+def test_limit_rows_follow_the_rule():
+    for name in ("lowered", "raised", "reverted"):
+        lines = (CASES / ("top_%s_config.mem" % name)).read_text().splitlines()
+        words = [int(line, 16) for line in lines if not line.startswith("//")]
+        config, old, new = Config(*words[:3]), words[3], words[4]
+        quotes = [int(line, 16) for line in (CASES / ("top_%s_quotes.mem" % name)).read_text().splitlines()
+                  if not line.startswith("//")]
+        rows = [int(line, 16) for line in (CASES / ("top_%s_results.mem" % name)).read_text().splitlines()
+                if not line.startswith("//")]
+        assert len(rows) == len(quotes) * (MAX_ITERATIONS + 1)
+        for index, word in enumerate(quotes):
+            row = rows[index * (MAX_ITERATIONS + 1):(index + 1) * (MAX_ITERATIONS + 1)]
+            counts = [(result >> 96) & 0xF for result in row]
+            for after, count in enumerate(counts):
+                if new < old:
+                    assert count == min(max(new, after + 1), old)
+                else:
+                    assert count == (new if after < old else old)
+            assert all((result >> 100) & 3 == MAXITER for result in row)
+            assert row[0] == solve(Quote.from_word(word), config, limit=new).word()
