@@ -26,11 +26,12 @@ endef
 # one to one, 96 of the slice's reference registers found no partner and the
 # proof gave no answer. With two clocks the guard against pulses on clocks and
 # clears is off, and crossings stay with the sign-off check. Only exit 0 is a
-# pass.
+# pass. EQUIV_STAGES can name the stages of another synthesis of the level,
+# such as a revision's.
 define equiv_prove
 	@work=$$(readlink -f $(EQUIV_DIR)/$(1)); \
 	cp $(2) $$work/in/net.v || exit 1; \
-	rm -rf $$work/in/stages; cp -r $(BUILD)/$(1)/stages $$work/in/stages || exit 1; \
+	rm -rf $$work/in/stages; cp -r $(or $(EQUIV_STAGES),$(BUILD)/$(1)/stages) $$work/in/stages || exit 1; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
