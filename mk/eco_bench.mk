@@ -1,0 +1,26 @@
+# REVISION 2 TESTBENCH
+# The top bench of revision 2 is the patched copy of the top bench, built from the patched RTL. The
+# slice does not change in revision 2, so its bench stays the one of release 1.1.
+ECO_BENCH_DIR   := $(ECO_DIR)/bench
+ECO_BENCH_FILES  = $(ECO_RTL_FILES) $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS)) $(ECO_SRC)/tb/ivs_engine_tb.sv
+ECO_TOP_RUNS    ?= workload backpressure core_reset apb_reset apb limits eight random \
+                   iteration_limits limit_lowered limit_raised limit_refused limit_readback \
+                   limit_core_reset limit_apb_reset
+
+.PHONY: eco-bench eco-bench-build eco-vectors
+
+# Vectors of the limit runs
+eco-vectors:
+	$(PYTHON) -m model.limit_vectors $(MODEL_CASES)
+
+# The copies have no rules of their own, so the simulator waits for the whole patched tree.
+$(ECO_BENCH_DIR)/top/sim: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BENCH_DIR)/top
+	$(VERILATOR) $(BENCH_FLAGS) --top-module ivs_engine_tb --Mdir $(ECO_BENCH_DIR)/top/obj -o ../sim \
+	  $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/top/build.log 2>&1 || (tail -n 30 $(ECO_BENCH_DIR)/top/build.log; false)
+
+eco-bench-build: $(ECO_BENCH_DIR)/top/sim
+
+eco-bench: BENCH_DIR = $(ECO_BENCH_DIR)
+eco-bench: $(ECO_BENCH_DIR)/top/sim
+	$(call run_bench,top,$(ECO_TOP_RUNS))
