@@ -14,8 +14,8 @@ SIGNOFF_CI          ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS_SLICE ?= 4
 FUNCTION_JOBS_TOP   ?= 8
 
-.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top
-signoff-function: signoff-lock signoff-function-slice signoff-function-top
+.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top signoff-function-eco
+signoff-function: signoff-lock signoff-function-slice signoff-function-top signoff-function-eco
 
 signoff-lock:
 	signoff lock
@@ -25,6 +25,9 @@ signoff-function-slice:
 
 signoff-function-top:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_TOP) --out $(BUILD)/signoff/ci_$(TOP)
+
+signoff-function-eco: eco-sources
+	signoff run signoff/ivs_engine_eco1.toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_TOP) --out $(BUILD)/signoff/ci_ivs_engine_eco1
 
 # PARTS
 # $(call ci_part,PART,TARGETS[,PARTS NEEDED])
@@ -119,6 +122,30 @@ ci-equiv-top: ci-route-top
 
 ci-layout-checks: ci-route-top
 	$(call ci_part,layout-checks,check-withdrawn check-floorplan check-vt check-south-pins check-slack check-drc hold-count hold-count-cases,route-slice route-top)
+
+# REVISION 2
+# The ECO's function checks follow the top's run. Its benches follow 1.1's on
+# the remaining cores, and its layout starts from 1.1's routed top once the
+# patched top is synthesized and its changed cones are found.
+CI_PARTS += function-eco eco-tests eco-cones eco-layout eco-equiv eco-layout-checks
+
+ci-function-eco: ci-function-top
+	$(call ci_part,function-eco,signoff-function-eco)
+
+ci-eco-tests: ci-fourstate
+	$(call ci_part,eco-tests,eco-units eco-bench eco-fourstate)
+
+ci-eco-cones: ci-synth-top ci-route-slice
+	$(call ci_part,eco-cones,eco-cones,synth-top route-slice)
+
+ci-eco-layout: ci-route-top ci-eco-cones
+	$(call ci_part,eco-layout,eco-layout,route-top eco-cones)
+
+ci-eco-equiv: ci-eco-layout
+	$(call ci_part,eco-equiv,eco-equiv,eco-layout)
+
+ci-eco-layout-checks: ci-eco-layout
+	$(call ci_part,eco-layout-checks,eco-check-withdrawn eco-check-floorplan eco-check-vt eco-check-south-pins eco-check-slack eco-check-drc eco-hold-count,eco-layout)
 
 # RUN AND SUMMARY
 .PHONY: test ci-parts ci-summary $(addprefix ci-,$(CI_PARTS))

@@ -69,3 +69,21 @@ $(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
 eco-synth: $(ECO_SYNTH)
 eco-cones: $(ECO_CONES)
 eco-layout: $(ECO_DIR)/final.odb
+
+# ROUTER AND SLACK
+# The router's own check after the ECO's detailed route, and the setup slack
+# of its confirming extraction, as the release's levels are held in CI.
+.PHONY: eco-check-drc eco-check-slack
+eco-check-drc:
+	@report=$(ECO_DIR)/reports/eco_drc.rpt; \
+	if [ ! -f $$report ]; then echo "FAIL $(ECO): no router check in $$report"; exit 1; fi; \
+	count=$$(grep -c 'violation type' $$report); \
+	echo "$(ECO): $$count router violations"; \
+	test $$count -eq 0
+
+eco-check-slack:
+	@report=$(ECO_DIR)/reports/eco.txt; \
+	slack=$$(awk '/^worst slack max/ { print $$4 }' $$report); \
+	if [ -z "$$slack" ]; then echo "FAIL $(ECO): no setup slack in $$report"; exit 1; fi; \
+	echo "$(ECO): setup slack $$slack ps in $$report"; \
+	if awk "BEGIN { exit !($$slack < 0) }" && ! grep -qs "^$(ECO):slack:setup/" signoff/pending; then exit 1; fi

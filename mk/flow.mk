@@ -178,21 +178,25 @@ early-top:
 	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Both levels to GDS, then the whole sign-off of the slice and of the top, one
-# after the other (the top's reads the slice's run), then the project's own
-# checks on the final stage. Every check runs; the target fails if any did.
+# Both levels and revision 2's top to GDS, then the whole sign-off of the
+# slice, the top and revision 2's top, one after the other (the tops read the
+# slice's run), then the project's own checks on the final stage of each.
+# Every check runs; the target fails if any did.
 # SIGNOFF_FLAGS=--release applies the release bars.
 PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins hold-count fourstate scan-shift flat-timing equiv
+ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory gds-slice gds-top
+	$(MAKE) --no-print-directory gds-slice gds-top eco-gds
 	@status=0; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ivs_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory SLACK_STAGE=final SCAN_STAGE=final CHECK_STAGE=final \
 	  $(PROJECT_CHECKS) || status=1; \
+	$(MAKE) -k --no-print-directory $(ECO_PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 # LAYOUT PICTURES
