@@ -23,7 +23,10 @@ scan-shift-slice:
 	$(PYTHON) scripts/scan_shift.py --top $(SLICE) --def $(BUILD)/$(SLICE)/$(SCAN_STAGE).def \
 	  --clock core_clk --high core_rst_n $(SCAN_COMMON) --out $(SCAN_DIR)/$(SLICE)
 
+# SCAN_TOP_DEF can name another top DEF, such as a revision's.
+SCAN_TOP_DEF ?= $(BUILD)/$(TOP)/$(SCAN_STAGE).def
+
 scan-shift-top:
-	$(PYTHON) scripts/scan_shift.py --top $(TOP) --def $(BUILD)/$(TOP)/$(SCAN_STAGE).def \
+	$(PYTHON) scripts/scan_shift.py --top $(TOP) --def $(SCAN_TOP_DEF) \
 	  --def $(BUILD)/$(SLICE)/$(SCAN_STAGE).def --clock core_clk --clock apb_clk --high core_rst_n --high apb_rst_n \
 	  $(SCAN_COMMON) --out $(SCAN_DIR)/$(TOP)
