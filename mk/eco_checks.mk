@@ -102,7 +102,8 @@ ECO_VIEW_VARIABLES = LEVEL=$(ECO_TOP) BUILD_DIR=$(ECO_VIEW_RUN)/$(ECO_TOP) SDC_F
                      KIT_DIR=$(abspath $(KIT_DIR)) THREADS=$(THREADS)
 
 # Sign-off's extraction and report of the ECO's layout.
-$(ECO_HANDOFF_BASE)_%.spef: $$(SIGNOFF_DIR)/$(ECO)/parasitics/%.spef $(ECO_HANDOFF_BASE)_signoff.json
+$(foreach corner,SS FF TT,$(ECO_HANDOFF_BASE)_$(corner).spef): $(ECO_HANDOFF_BASE)_%.spef: \
+    $$(SIGNOFF_DIR)/$(ECO)/parasitics/%.spef $(ECO_HANDOFF_BASE)_signoff.json
 	@mkdir -p $(dir $@)
 	cp $< $@
 
@@ -138,7 +139,7 @@ $(foreach mode,func shift,$(foreach corner,SS FF TT,$(eval $(call eco_handoff_mo
 # Release 1.1's read-back sessions on the revision's views, with the slice's
 # hand-off Liberty, compared with the ECO's sign-off report. The sessions name
 # the cell, so they are compared apart from release 1.1's.
-ECO_READBACK_DIR := $(BUILD)/handoff/readback/$(ECO)
+ECO_READBACK_DIR ?= $(BUILD)/handoff/readback/$(ECO)
 ECO_READBACK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_READBACK_DIR)/$(mode)-$(corner).txt))
 
 handoff-readback: eco-handoff-readback
