@@ -6,9 +6,9 @@ reviewers who had no part in it and were given only the requirements and the
 plan. Each finding below came with a failing case, and the plan now carries
 the fix. A second reading of the plan gave the cases S1 to S5, a reading
 of the landed design the cases L1 to L3, a review of the clock-ordered
-scan chains and bank clocks the cases C1 to C6, and a review of the plan of
-ECO 1 (revision 2) the cases E1 to E4. Every row names the test or run that
-covers it. No requirement was eased.
+scan chains and bank clocks the cases C1 to C6, a review of the plan of
+ECO 1 (revision 2) the cases E1 to E4, and a review of its change the cases
+E5 to E7. Every row names the test or run that covers it. No requirement was eased.
 
 First review
 ------------
@@ -376,3 +376,84 @@ copied cones cover every changed sequential cell, gates included. The fill is
 removed first and put back last. The new bench runs stay short, and an
 undecided equivalence point is fixed in the synthesis of the patched RTL,
 never in the check.
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The revision-2 change was reviewed in its turn, with only the requirements,
+the specification and the RTL change given. All three faults are in the
+documents, and none needs a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - The specification did not say which limit a test uses while a
+       configuration transfer is in flight. With L = 12 and one quote in
+       flight whose 6th pricing is in the lattice, ITER_LIMIT is written to
+       3. When the write's access phase ended 13 ns or more before root 6
+       reached the top, the quote retired MAXITER with 6 iterations, and
+       when it ended 4 ns before, with 7. The compare sits in the secant's
+       first stage about 8 cycles after the root arrives, and the core takes
+       its copy one APB edge plus 2 to 3 cycles after the write. Neither edge
+       is seen at the ports. New in revision 2.
+     - minor
+     - The interface's table of requests that meet gains a row for a limit
+       or tolerance write against a quote's test. A test whose root reaches
+       the top before the write's access phase ends uses the old value, one
+       whose root reaches it after STATUS bit 0 reads 0 uses the new one, and
+       one in between may use either. The quote then retires with a count
+       between the two limits, and past a lowered limit at most one above
+       its count when STATUS bit 0 reads 0. The bullet on a limit change in
+       the configuration crossing says the same.
+     - top bench runs ``limit_lowered`` and ``limit_raised``
+       (``make eco-bench``, and sign-off's bench on the ECO's configuration
+       ``ivs_engine_eco1``), whose lone quote is judged against the model for
+       every arrival of the limit between PRICINGS read before the write and
+       after the transfer
+   * - E6
+     - STATUS bit 1 still reads 1 for up to 2 APB cycles after the core has
+       entered reset, because the core's flag reaches ``apb_clk`` through a
+       two-flop synchronizer. With ``core_rst_n`` pulled low, a STATUS read
+       whose setup phase lay 7 to 17 ns after the core's synchronized reset
+       asserted returned 0x2 while the core's copy was already at its reset
+       values. Also in revision 1.
+     - minor
+     - The interface says that bit 1 falls within 2 APB cycles plus one
+       ``core_clk`` cycle of the core's reset asserting. The RTL is left as
+       it is, since ``quote_ready`` is low through that window.
+     - a random APB test of the review, which is not in the project. No
+       committed test reads STATUS inside the window. The ``core_reset`` and
+       ``limit_core_reset`` runs read it 150 ``core_clk`` cycles after the
+       reset falls, and the four-state run after the reset ends.
+   * - E7
+     - The specification's scan rule (chain k takes floor((k+1)T/n) -
+       floor(kT/n) flops, so every count is fixed by the chain's port) and
+       its Size table (18,670 top registers) describe release 1.1. The ECO
+       puts each of its four new ``core_clk`` flops on a different chain
+       among the shortest, chosen by nearness, so the counts per port differ
+       from the formula.
+     - minor
+     - The specification says that the rule and the Size table are release
+       1.1's and gives revision 2's counts. The new flops are on chains 2, 5,
+       10 and 15, chains 0, 7, 13, 18, 20, 23, 26, 28, 31, 33 and 36 hold
+       1,073 flops, the other 28 ``core_clk`` chains 1,074, and chain 39
+       holds 411 (403 + 8).
+     - the floorplan check's chain trace on the revision-2 top
+       (``make eco-check-floorplan``) and the scan shift through all 40
+       chains (``make eco-scan-shift``)
+
+The rest of the change held in every case tried. These were the limits 3, 4
+and 12, results and cycles equal to revision 1's on 48 quotes at L = 12,
+counts 1 and 2 at L = 3 with OUTSIDE decided first, lowered and raised
+limits, the refused words 0, 2, 13, 0x10000003 and 0xFFFFFFFF, writes during
+a transfer, each reset alone in mid-traffic with an access in the first cycle
+after it, read-back, and the crossing of the four new bits with the bundle.
+The new 4-bit compare kept 776 ps of slack at SS in a trial mapping, and the
+hardware cost held too.

@@ -221,6 +221,13 @@ value, and a write takes effect. STATUS bit 0 is set from a taken write of a
 configuration register (SIGMA_LO, SIGMA_HI, TOLERANCE or ITER_LIMIT) until
 the core holds the written values.
 
+STATUS bit 1 is set by the core and reaches the APB domain through a two-flop
+synchronizer. When the core's synchronized reset asserts, bit 1 falls within
+2 APB cycles plus one ``core_clk`` cycle, so a read in that window can still
+return 0x2 while the core's copy already holds the reset values. No quote is
+taken against that copy, because ``quote_ready`` is low from the edge at which
+the reset asserts.
+
 .. list-table:: Registers
    :header-rows: 1
 
@@ -381,12 +388,14 @@ copy always ends equal to the APB registers.
 - A write is sent as soon as any transfer in progress ends. Writes that land
   during a transfer are sent together by the next one.
 - The bracket is captured into a quote's context when the quote is taken, so
-  a bracket change applies to quotes taken after the core's copy changes. A
-  tolerance change applies from the next convergence test.
-- A limit change applies from each quote's next test. A quote whose count is
-  already at or past a lowered limit retires MAXITER at its next test, with
-  its own count (between the new limit and the old) and its last trial. A
-  raised limit lets the quotes in flight go on to the new limit.
+  a bracket change applies to quotes taken after the core's copy changes.
+- A tolerance or limit change applies from the first test that finds the
+  core's copy changed. Tests close to the write may use either value, as
+  given under Requests that meet. A quote whose count has reached a lowered
+  limit retires MAXITER at its first test under the new limit, with its last
+  trial and its own count. That count lies between the two limits and is at
+  most one more than the quote's count when STATUS bit 0 reads 0. A raised
+  limit lets the quotes in flight go on to the new limit.
 - A core reset puts the core's copy back to the reset values (L = 12). After
   the reset ends, the core asks for the whole configuration, takes the APB
   registers' values, ITER_LIMIT included, and keeps ``quote_ready`` low until
@@ -412,8 +421,9 @@ What a reset of one domain alone does
        returns to the reset values (L = 12); after release the configuration,
        ITER_LIMIT included, is fetched, then ``quote_ready`` rises
      - registers keep their values; counter registers keep the last snapshot,
-       then follow the cleared counters; STATUS bit 1 low until the
-       configuration has arrived
+       then follow the cleared counters; STATUS bit 1 falls within 2 APB
+       cycles plus one ``core_clk`` cycle of the synchronized reset asserting
+       and stays low until the configuration has arrived
    * - ``apb_rst_n`` alone
      - quotes and results carry on; the reset values of SIGMA_LO, SIGMA_HI,
        TOLERANCE and ITER_LIMIT (12) arrive after release and apply as above
@@ -454,6 +464,18 @@ Requests that meet
      - an APB write and a core-side use of the same field
      - the core sees the old value until the transfer completes, then the
        new one; no partial bundle is ever used
+   * - core's copy of ITER_LIMIT or TOLERANCE
+     - a taken write of the register and a quote's limit or convergence test
+       while the transfer is in flight
+     - A test of a pricing whose root reached the top before the write's
+       access phase ended uses the old value. A test of a pricing whose root
+       reaches the top after STATUS bit 0 reads 0 uses the new one. A test in
+       between may use either, but the core takes the new value once for all
+       quotes, so after a quote's test has used it, its later tests use it
+       too. After a limit write a quote retires with a count between the two
+       limits, and a quote past a lowered limit with at most one pricing more
+       than it had when STATUS bit 0 read 0. PRICINGS counts a pricing when
+       its root reaches the top, ahead of its test.
    * - APB access during an APB reset
      - an access and the reset
      - the access waits with ``apb_pready`` low, and completes after the

@@ -267,8 +267,12 @@ price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
            if next <= lo or next >= hi:               next = (lo + hi) >> 1
 
 TOLERANCE and the iteration limit L (ITER_LIMIT, 3 to 12) are the core's
-copies at the time of the test. The iteration count reported is i, the number
-of pricings, the two bracket ends included. The reported price is
+copies at the time of the test. The test is made in the secant's first stage,
+about 8 cycles after the root reaches the top, and the core takes a new copy
+one APB edge plus 2 to 3 ``core_clk`` cycles after the write. Neither instant
+is seen at the ports, so the interface (Requests that meet) bounds the tests
+that may use either value while a transfer is in flight. The iteration count
+reported is i, the number of pricings, the two bracket ends included. The reported price is
 ``sat32((P * K) >> 24)`` in Q16.16. A RANGE result has the floored bit clear.
 
 The limit test is i >= L rather than i == L. A quote whose count has already
@@ -392,8 +396,11 @@ SIGMA_HI, TOLERANCE and the four bits of ITER_LIMIT, 100 bits in all)
 crosses to ``core_clk`` with a four-phase request and acknowledge through
 two-flop synchronizers, held stable while the request is high. A refused
 write of ITER_LIMIT neither loads the register nor starts a transfer. The
-counter snapshot crosses back the same way, continuously. The outcomes are in
-:doc:`interface`.
+counter snapshot crosses back the same way, continuously. The core's flag
+that it holds the configuration (STATUS bit 1) crosses through a two-flop
+synchronizer of its own, so it falls up to 2 APB cycles after the core's
+reset asserts. The lag is left as it is, since ``quote_ready`` is low
+throughout. The outcomes are in :doc:`interface`.
 
 Resets, clock gates and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -621,26 +628,36 @@ buffer just above it. A scan input fed straight from the previous flop then
 sees little uncommon clock path and meets hold without a buffer. For two
 neighbours on branches that part at the root, the derates alone take about
 40 ps of hold at SS (10% of some 400 ps of insertion). The walk is cut into
-the chains' counts: chain k of n takes floor((k+1)T/n) - floor(kT/n) of
-all T flops of its clock, less the slice's own flops ahead of it, so every
-count is fixed by the chain's port. The chains then take consecutive pieces
-of the walk, each piece its own chain's count, in the west-to-east order of
-the chains' first flops from the first stitch, and keep their ends. The top's segments hang behind the slices rather than ahead of
+the chains' counts: in release 1.1, chain k of n takes floor((k+1)T/n) -
+floor(kT/n) of all T flops of its clock, less the slice's own flops ahead of
+it, so every count is fixed by the chain's port. The chains then take
+consecutive pieces of the walk, each piece its own chain's count, in the
+west-to-east order of the chains' first flops from the first stitch, and keep
+their ends. The top's segments hang behind the slices rather than ahead of
 them, so that each slice's ``scan_in`` stays on its top port as in the RTL
-and the slices' pins carry
-the same functional signals in both netlists. The shift path from a slice's
+and the slices' pins carry the same functional signals in both netlists. The shift path from a slice's
 last flop to the first top flop of its segment crosses the boundary like any
 port path, and is timed in the shift mode at both levels and flat.
 
-The figures above are release 1.1's. Revision 2 adds four ``core_clk`` flops
-at the top (the core's copy of L) and eight ``apb_clk`` flops (ITER_LIMIT and
-the bundle's four new bits). The ECO puts each new ``core_clk`` flop on a
-different chain of 1,073 flops, next to that chain's nearest flop under the
-same clock gate or leaf. Where the chain has no flop there, a hold cell on
-the new flop's scan input is accepted. Every ``core_clk`` chain then still
-holds 1,073 or 1,074 flops. The new ``apb_clk`` flops join chain 39. Each new
-flop is clocked from the nearest leaf of its own clock and gate, and chain
-ends and scan ports do not move.
+The figures above, the rule that fixes each count by the chain's port, and
+the Size table below are release 1.1's. Revision 2 adds four ``core_clk``
+flops at the top (the core's copy of L) and eight ``apb_clk`` flops
+(ITER_LIMIT and the bundle's four new bits). The ECO does not cut the walk
+again. It puts each new ``core_clk`` flop on a different chain among the
+shortest (1,073 flops), chosen by nearness. The new flop goes just ahead of
+the nearest flop on those chains under its own clock gate, or else of the
+nearest flop on them, in which case a hold cell on the new flop's scan input
+is accepted. The counts of revision 2 therefore no longer follow the
+formula:
+
+- The new ``core_clk`` flops are on chains 2, 5, 10 and 15.
+- Chains 0, 7, 13, 18, 20, 23, 26, 28, 31, 33 and 36 hold 1,073 flops across
+  both levels, and the other 28 ``core_clk`` chains hold 1,074 (41,875 in
+  all).
+- Chain 39 holds 411 ``apb_clk`` flops (403 + 8).
+
+Each new flop is clocked from the nearest leaf of its own clock and gate, and
+chain ends and scan ports do not move.
 
 Size
 ----
@@ -671,6 +688,11 @@ Cells are counted at the first synthesis of the RTL at full size with
      - 264,911
      - 42,274
      - 68
+
+The table is release 1.1's. Revision 2 adds twelve registers at the top
+(four ``core_clk`` and eight ``apb_clk``), 18,682 in all. The ECO takes only
+the cones of the changed registers from the synthesis of the patched RTL, so
+the table is not redone for it.
 
 The slice came out smaller than planned, because its lanes share one 32x32
 multiplier between the spot step and the terminal chains and its control is
