@@ -18,7 +18,7 @@ numbers, and it gives the accuracy and throughput figures in this note.
    * - ``model.lattice``
      - trial set-up and trial word, terminal chains, induction, root value
    * - ``model.search``
-     - search of one quote and the result word
+     - search of one quote under the iteration limit, and the result word
    * - ``model.schedule``
      - slice issue schedule, node banks with lane 3's second read, sustained run
    * - ``model.reference``
@@ -27,6 +27,8 @@ numbers, and it gives the accuracy and throughput figures in this note.
      - accuracy table and schedule figures
    * - ``model.vectors``
      - generator of the vector files in ``tests/cases``
+   * - ``model.limit_vectors``
+     - generator of the limit sets of revision 2
 
 A lattice level is computed on NumPy ``uint64`` arrays, because no product
 there reaches 2**64 (a spot times u or d stays below 2**64, and
@@ -38,6 +40,26 @@ We use these commands:
 - ``make model-vectors`` writes every vector file again. The generator is
   seeded, so an unchanged model writes identical files.
 - ``python3 -m model.study`` prints the figures below.
+
+Iteration limit
+~~~~~~~~~~~~~~~
+
+The search takes the iteration limit L of revision 2 (ITER_LIMIT, 3 to 12).
+The default of 12 gives release 1.1's results, and every vector file of
+release 1.1 regenerates unchanged with it. L is either one value or a
+function of the pricing count, for a limit that changes between two tests,
+and a value outside 3 to 12 raises an error. For a limit that moves from an
+old value to a new one, ``trajectory`` gives a quote's result for each count
+of pricings tested under the old value, 0 to 12, which covers every point at
+which the core can take the change.
+
+``python3 -m model.limit_vectors tests/cases`` (``make eco-vectors``) writes
+four top sets in the form below: ``iteration``, six quotes with one result
+for each limit 3 to 12, and ``lowered`` (12 to 5), ``raised`` (5 to 9) and
+``reverted`` (4 to 12, as after an APB reset), whose quotes run to twelve
+pricings under the default limit and have one result for each count. The
+configuration file of these sets adds the two limit words after TOLERANCE.
+The model tests hold each row to the retire rule and regenerate the files.
 
 Vector files
 ------------

@@ -9,7 +9,8 @@ root edge. The sign-off command runs them on the RTL, measures their coverage
 and draws mutants against them. Two short scripts of the project's own cover
 what the command does not: a four-state simulation of the top from unknown
 registers, and a shift simulation through every scan chain of the stitched
-netlists.
+netlists. Revision 2 is verified with patched copies of the same benches, as
+described under Revision 2 below.
 
 Testbench runs
 --------------
@@ -376,6 +377,154 @@ copies of the slice's netlist, one flop's SI tied low stopped the trace ("chain 
 scan_in[0] reaches 0 scan terminals"), and one flop's SE tied low passed the
 trace and failed the simulation on chain 0 (249 of 513 bits wrong).
 
+Revision 2
+----------
+
+Release 1.1's benches stay as they are and still test release 1.1. The test
+changes of revision 2 are patches beside its RTL patch, which make applies to
+copies (``mk/eco.mk``). The rule copies ``rtl/``, ``tb/``,
+``tests/fourstate`` and ``tests/units`` into a scratch folder under the
+ECO's build folder, applies every patch there, and then writes over only
+those copies under ``build/ivs_engine_eco1/src`` whose content changed, so
+an edit of one patch leaves the stages that read the other copies as they
+were. The slice does not change in revision 2, and its bench stays release
+1.1's.
+
+We ran ``make -j4 eco-bench eco-units eco-fourstate`` on commit 3821643.
+Every run passed, in 14 s of wall time, with the top bench's simulator
+already built.
+
+Top bench
+~~~~~~~~~
+
+``make eco-bench`` builds the patched top bench from the patched RTL and
+runs 15 runs: the eight of release 1.1 and seven for the limit. In the
+patched ``apb`` run the expected ID is 0x49565302 and 0x028 has left the list
+of unmapped addresses, so ``pslverr`` is checked there on read-only and
+unmapped addresses (0x02C and above). The refused writes of ITER_LIMIT are
+checked by ``limit_refused``. The limit sets come from the model
+(``make eco-vectors``). In the sets of a changed limit each quote has a row
+of results, one for each count of pricings tested under the old limit, and a
+quote passes if its result is a word of its row within the allowed counts.
+
+.. list-table:: Limit runs (``eco/iteration_limit/tb.patch``)
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``iteration_limits``
+     - six quotes (four that run to the limit, one that converges in 6 to 8
+       pricings, one OUTSIDE at 2) under every limit, in the order 12, 3,
+       11, 4, 10, 5, 9, 6, 8, 7, so that every bit of the limit changes at
+       every step
+   * - ``limit_lowered``
+     - ITER_LIMIT 12 lowered to 5. A lone quote of 63 steps is judged against
+       its row for every count between one less than PRICINGS read before
+       the write and PRICINGS read after the transfer, and the run fails if
+       the quote had not reached the new limit before the write. Then 24
+       quotes of 3 to 31 steps are in flight at the change. One retired
+       before the write must show the old limit, one taken after the
+       transfer the new one, and at least one in flight must retire past the
+       lowered limit.
+   * - ``limit_raised``
+     - ITER_LIMIT 5 raised to 9, as ``limit_lowered``. The lone quote must
+       still be short of the old limit after the transfer, and at least one
+       quote in flight must go on to the raised limit.
+   * - ``limit_refused``
+     - under L = 7 with quotes in flight, twelve refused words (0, 1, 2, 0xD,
+       0xE, 0xF, 0x10, 0x17, 0x10000003, 0x8000000C, 0xFFFFFFF7,
+       0xFFFFFFFF) through the four byte addresses, each with ``pslverr``,
+       STATUS 0x2 after it, ITER_LIMIT still 7 and the other configuration
+       registers unchanged, every quote at L = 7; then a refused write right
+       behind a taken one whose transfer is pending, and quotes at the taken
+       value
+   * - ``limit_readback``
+     - reset values of ID and ITER_LIMIT, every value 3 to 12 written
+       through the four byte addresses in turn and read back, STATUS bit 0 seen during each
+       transfer and 0x2 after it, ITER_LIMIT kept apart from the other
+       configuration registers, and ``pslverr`` on a write of ID and on
+       accesses to 0x02C
+   * - ``limit_core_reset``
+     - two core resets in mid-traffic with a quote offered and a read of
+       ITER_LIMIT under way, the handshakes low from the second edge,
+       STATUS bit 1 low 150 cycles later, in the second round ITER_LIMIT
+       written from 4 to 10 while the core is held (STATUS 0x1), then a
+       quote and an APB access from the first cycle after the release and
+       every quote after it at the fetched limit
+   * - ``limit_apb_reset``
+     - quotes in flight under L = 4, an APB reset during a read of
+       ITER_LIMIT and an access held through it that reads 12, the quotes in
+       flight judged against their rows as the reset values reach the core,
+       then a write of 6 held through a second APB reset, which takes effect
+       and reaches the core
+
+The lone quotes and the quotes in flight printed:
+
+.. list-table:: Limit changes as seen (``make eco-bench``)
+   :header-rows: 1
+
+   * - Run
+     - Lone quote
+     - Quotes in flight at the change
+   * - ``limit_lowered``
+     - 7 pricings counted before the write and after the transfer, result
+       of a change after pricing 7, 8 iterations
+     - 15, of which 4 retired past the lowered limit and 10 at the new one
+   * - ``limit_raised``
+     - 1 pricing counted before and after, result of a change after pricing
+       0, 9 iterations
+     - 8, of which 7 went on to the new limit
+   * - ``limit_apb_reset``
+     - none
+     - 8, all at the new limit of 12
+
+The ``workload`` run still printed ``pricing_cycles`` 2181 and
+``feedback_cycles`` 45, and the ``eight`` run ``feedback_cycles`` 48. The
+15 runs took 13.4 s of simulation together.
+
+Unit benches
+~~~~~~~~~~~~
+
+``make eco-units`` builds every unit bench from the patched RTL. The secant
+bench (``eco/iteration_limit/units.patch``) drives the new limit input. It
+runs release 1.1's vectors at L = 12 and then the limit vectors that
+``tests/cases/units_limit_secant.py`` writes from the model's search: whole
+searches under each limit 3 to 12, steps past a lowered limit, the steps
+around each limit and the OUTSIDE tests under L = 3. Each vector carries its
+limit, and the bench stops on a vector whose limit lies outside 3 to 12.
+
+.. list-table:: Unit benches on the patched RTL (``make eco-units``)
+   :header-rows: 1
+
+   * - Bench
+     - Vectors passed
+     - Failed
+   * - ``tb_secant``
+     - 10,085, of which 4,090 limit vectors (177 MAXITER at the limit, 655
+       past it, 220 converged, 210 outside)
+     - 0
+   * - ``tb_exp2``
+     - 9,863
+     - 0
+   * - ``tb_divider``
+     - 7,995
+     - 0
+   * - ``tb_setup``
+     - 2,995
+     - 0
+   * - ``tb_constants``
+     - 4,344
+     - 0
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-fourstate`` runs the four-state bench of release 1.1 on the
+patched RTL. Its patch (``eco/iteration_limit/fourstate.patch``) expects ID
+0x49565302 and reads ITER_LIMIT as 0x0000000C after each reset, so the new
+register is seen known and at its reset value. The run passed, with 2,564
+core and 239 APB edges judged and no error.
+
 What was not run
 ----------------
 
@@ -393,6 +542,14 @@ What was not run
   synchronizers' first flops never resolve late. FEEDBACK_MAX changed once
   while polled, so only CYCLES and PRICINGS had an interval checked between
   two of their own changes.
+- No committed test reads STATUS within 2 APB cycles plus one ``core_clk``
+  cycle of the core's reset asserting, where bit 1 may still read 1 (see
+  the interface, APB). The ``core_reset`` and ``limit_core_reset`` runs read
+  it 150 cycles after the reset falls.
+- For revision 2 we ran the benches, unit benches and four-state run above.
+  The sign-off command's bench, coverage and mutants on the ECO's
+  configuration, the scan shift and the floorplan check of the revision-2
+  top were not run for this note.
 - The simulator warns that ``ivs_exp2`` writes ``exponent``,
   ``fraction_high`` and ``g`` from two ``always_ff`` blocks (element 1 in one,
   the others in another), which the language does not allow for
