@@ -9,7 +9,7 @@ ivs_engine,exceptions,10
 ivs_engine,hold_slack_ns,0.006235
 ivs_engine,max_delays_ns,0.937
 ivs_engine,period_ns,0.937
-ivs_engine,power_mw,362.169
+ivs_engine,power_mw,362.652
 ivs_engine,setup_slack_ns,0.018039
 ivs_engine,synth_cells,85650
 ivs_engine,timed_endpoints,77868
