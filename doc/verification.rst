@@ -398,8 +398,14 @@ Top bench
 ~~~~~~~~~
 
 ``make eco-bench`` builds the patched top bench from the patched RTL and
-runs 15 runs: the eight of release 1.1 and seven for the limit. In the
-patched ``apb`` run the expected ID is 0x49565302 and 0x028 has left the list
+runs 12 runs: the eight of release 1.1 and four for the limit. The four
+limit runs carry the seven sequences below, each in one simulation and in
+this order: ``iteration_limits`` runs ``limit_readback``, resets both
+domains and runs ``iteration_limits``, ``limit_changes`` runs
+``limit_lowered`` and then ``limit_raised``, ``limit_refused`` runs alone,
+and ``limit_resets`` runs ``limit_core_reset`` and then
+``limit_apb_reset``. In the patched ``apb`` run the expected ID is
+0x49565302 and 0x028 has left the list
 of unmapped addresses, so ``pslverr`` is checked there on read-only and
 unmapped addresses (0x02C and above). The refused writes of ITER_LIMIT are
 checked by ``limit_refused``. The limit sets come from the model

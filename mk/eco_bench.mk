@@ -4,8 +4,7 @@
 ECO_BENCH_DIR   := $(ECO_DIR)/bench
 ECO_BENCH_FILES  = $(ECO_RTL_FILES) $(patsubst %,$(ECO_SRC)/%,$(BENCH_MODELS)) $(ECO_SRC)/tb/ivs_engine_tb.sv
 ECO_TOP_RUNS    ?= workload backpressure core_reset apb_reset apb limits eight random \
-                   iteration_limits limit_lowered limit_raised limit_refused limit_readback \
-                   limit_core_reset limit_apb_reset
+                   iteration_limits limit_changes limit_refused limit_resets
 
 .PHONY: eco-bench eco-bench-build eco-vectors
 
