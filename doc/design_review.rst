@@ -412,7 +412,7 @@ documents, and none needs a change of the RTL.
        between the two limits, and past a lowered limit at most one above
        its count when STATUS bit 0 reads 0. The bullet on a limit change in
        the configuration crossing says the same.
-     - top bench runs ``limit_lowered`` and ``limit_raised``
+     - the lowered and raised sequences of the top bench run ``limit_changes``
        (``make eco-bench``, and sign-off's bench on the ECO's configuration
        ``ivs_engine_eco1``), whose lone quote is judged against the model for
        every arrival of the limit between PRICINGS read before the write and
@@ -429,8 +429,8 @@ documents, and none needs a change of the RTL.
        ``core_clk`` cycle of the core's reset asserting. The RTL is left as
        it is, since ``quote_ready`` is low through that window.
      - a random APB test of the review, which is not in the project. No
-       committed test reads STATUS inside the window. The ``core_reset`` and
-       ``limit_core_reset`` runs read it 150 ``core_clk`` cycles after the
+       committed test reads STATUS inside the window. The ``core_reset`` run and
+       the core-reset sequence of ``limit_resets`` read it 150 ``core_clk`` cycles after the
        reset falls, and the four-state run after the reset ends.
    * - E7
      - The specification's scan rule (chain k takes floor((k+1)T/n) -

@@ -485,8 +485,9 @@ The lone quotes and the quotes in flight printed:
      - 8, all at the new limit of 12
 
 The ``workload`` run still printed ``pricing_cycles`` 2181 and
-``feedback_cycles`` 45, and the ``eight`` run ``feedback_cycles`` 48. The
-15 runs took 13.4 s of simulation together.
+``feedback_cycles`` 45, and the ``eight`` run ``feedback_cycles`` 48. Run
+as 15 separate runs at commit 3821643 they took 13.4 s of simulation
+together, and merged into 12 runs at commit 270c340 all 12 passed again.
 
 Unit benches
 ~~~~~~~~~~~~
@@ -550,8 +551,8 @@ What was not run
   two of their own changes.
 - No committed test reads STATUS within 2 APB cycles plus one ``core_clk``
   cycle of the core's reset asserting, where bit 1 may still read 1 (see
-  the interface, APB). The ``core_reset`` and ``limit_core_reset`` runs read
-  it 150 cycles after the reset falls.
+  the interface, APB). The ``core_reset`` run and the core-reset sequence of
+  ``limit_resets`` read it 150 cycles after the reset falls.
 - For revision 2 we ran the benches, unit benches and four-state run above.
   The sign-off command's bench, coverage and mutants on the ECO's
   configuration, the scan shift and the floorplan check of the revision-2
