@@ -14,6 +14,21 @@ ivs_engine,setup_slack_ns,0.018039
 ivs_engine,synth_cells,85650
 ivs_engine,timed_endpoints,77868
 ivs_engine,wire_length_um,763851
+ivs_engine_eco1,bench_feedback_cycles,45
+ivs_engine_eco1,bench_pricing_cycles,2181
+ivs_engine_eco1,cell_area_um2,15741.5
+ivs_engine_eco1,core_area_um2,105078
+ivs_engine_eco1,die_area_um2,108072
+ivs_engine_eco1,excepted_endpoints,1076
+ivs_engine_eco1,exceptions,10
+ivs_engine_eco1,hold_slack_ns,0.007071
+ivs_engine_eco1,max_delays_ns,0.937
+ivs_engine_eco1,period_ns,0.937
+ivs_engine_eco1,power_mw,362.676
+ivs_engine_eco1,setup_slack_ns,0.018182
+ivs_engine_eco1,synth_cells,85168
+ivs_engine_eco1,timed_endpoints,77918
+ivs_engine_eco1,wire_length_um,767702
 lattice_slice,bench_pricing_cycles,2181
 lattice_slice,cell_area_um2,7430.14
 lattice_slice,core_area_um2,17396.9
