@@ -354,6 +354,64 @@ quote takes up to twelve pricings. The engine holds 256 quotes, eight of
 them in the lattice at a time, so the neighbour can offer quotes far faster
 than they retire and should keep ``quote_valid`` high while it has work.
 
+Revision 2
+----------
+
+Revision 2 adds the ITER_LIMIT register at 0x028 and reads ID 0x49565302
+(:doc:`interface`). It is an ECO on release 1.1's routed top, so the parent
+sees the same outline, pins, pin order, slices, memories, clocks, grid and
+bumps, and every port budget above stands. Its views are written by ``make
+handoff`` under ``build/handoff/ivs_engine_eco1``, with the cell still named
+``ivs_engine``, beside release 1.1's, and ``make handoff-readback`` compares
+them with the ECO's sign-off.
+
+The figures that the parent uses are given below for both. Revision 2's
+come from the ECO's sign-off run of commit 97a272e beside the slice's run of
+commit 3821643, and from the project's flat timing and hold-cell count on the
+same layout. Release 1.1's come from the sign-off run of commit 3821643.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Revision 2
+   * - ID
+     - 0x49565301
+     - 0x49565302
+   * - power at TT with the slices (estimate)
+     - 362.65 mW
+     - 362.68 mW
+   * - standard-cell area of the top
+     - 15,722 um2
+     - 15,741 um2
+   * - top's setup at SS and hold at FF in sign-off
+     - +18.0 ps and +6.2 ps
+     - +18.2 ps and +7.1 ps
+   * - flat timing, functional setup (SS) and hold (FF)
+     - +17.2 ps and +5.7 ps
+     - +17.2 ps and +5.2 ps
+   * - flat timing, shift setup (SS) and hold (FF)
+     - +748.2 ps and +5.7 ps
+     - +556.6 ps and +5.2 ps
+   * - clock insertion at SS and port skew
+     - 392.4 ps and 32.2 ps
+     - 392.5 ps and 32.2 ps
+   * - static drop of the top grid (estimate)
+     - 1.75%
+     - 1.75%
+   * - hold-repair cells of the top
+     - 5,100
+     - 5,157
+   * - flops on chain 39 (``apb_clk``)
+     - 403
+     - 411
+
+A bring-up that keeps the limit at 12 needs no write of ITER_LIMIT. To lower
+it, write a value of 3 to 12 with the other configuration registers and wait
+for STATUS bit 0 to clear. A write outside 3 to 12 returns ``apb_pslverr``
+and changes nothing.
+
 Regenerating the figures
 ------------------------
 
