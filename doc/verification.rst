@@ -304,6 +304,23 @@ catch them:
 - The slice's step register is also written with u^2 to u^16 during the seed
   unit's run, but the slot is idle then, and its last write is the step.
 
+Revision 2's sign-off run (commit 97a272e, configuration
+``ivs_engine_eco1``, patched RTL and the 12-run bench) caught 27 of 30
+general mutants and 15 of 20 in control logic (``mutants_percent`` 90,
+``control_mutants_percent`` 75, against bars of 85 and 70). Its survivors
+are ``ivs_divider_seq.sv:24``, ``ivs_fixed.sv:17``, ``ivs_divider_bank.sv:80``,
+``ivs_constants.sv:108``, ``ivs_ingress.sv:66``, ``ivs_spine.sv:124`` and
+``ivs_egress.sv:196`` above, and one new one:
+
+- ``ivs_config_sync.sv:92``, the launch condition of the configuration
+  bundle stuck at 1, so that the bundle follows the APB registers in every
+  cycle. The core loads the bundle only on the synchronized request, and a
+  register written during a transfer sets STATUS bit 0 and starts another
+  transfer with the same value. The core then takes the new value earlier
+  than it would otherwise, inside the window in which the interface allows
+  either value (Requests that meet), so no test at the ports can tell the
+  mutant apart. We found no port-visible effect and wrote no test for it.
+
 Four-state simulation
 ---------------------
 
