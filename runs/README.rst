@@ -307,6 +307,36 @@ this file.
      - 0, deck clean (default draw)
      - 7,430 and 15,722 (sign-off's cell area)
      - 93741a7, SIGNOFF PASS at both levels, hand-off read-back 16 of 16, see 2026-12-22-slice-view-wires
+   * - sign-off of both levels with ``--record``, clean clone of 3821643 (release 1.1's layouts)
+     - both
+     - GDS and sign-off
+     - slice +26.9, top +18.0 (sign-off, SS)
+     - 0
+     - slice +9.7, top +6.2 (FF)
+     -
+     - 0, deck clean (default draw)
+     - 7,430 and 15,722 (sign-off's cell area); top power 362.65 mW with the slices
+     - 3821643, SIGNOFF PASS at both levels, rows of signoff.csv
+   * - ECO 1 (revision 2) on 1.1's final top, ``make eco-layout``
+     - ivs_engine_eco1
+     - ECO, routed and filled
+     - +20.1 (flow, ECO extraction)
+     - 0
+     - +2.8 (flow, ECO extraction)
+     -
+     - 0
+     - 215 cells added, 32 removed, none moved; hold cells 5,157
+     - 97a272e, see 2026-12-22-eco1-iteration-limit
+   * - sign-off of revision 2 with ``--record``, clean clone, beside the slice's run of 3821643
+     - ivs_engine_eco1
+     - sign-off
+     - +18.2 (sign-off, SS); flat +17.2
+     - 0
+     - +7.1 (FF); flat +5.2
+     -
+     - 0, deck clean (default draw)
+     - 15,741 (sign-off's cell area); 362.68 mW
+     - 97a272e, SIGNOFF PASS, rows of signoff.csv
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
