@@ -163,6 +163,24 @@ The shift mode's worst path now runs from ``bundle_q[99]`` to
 to one core period in every mode. The hold-cell count is 5,157 (1.1: 5,100):
 29 scan input, 682 memory input, 1,523 boundary and 2,923 register.
 
+Hand-off
+--------
+
+``make handoff handoff-readback`` in the same clean clone, after the three
+sign-off runs, built the views of the slice, release 1.1's top and revision
+2's top, and read them back. Revision 2's eight slacks::
+
+   ivs_engine     func   SS     setup      18.293     18.182  +0.111 ok
+   ivs_engine     func   SS     hold       23.925     24.897  -0.972 ok
+   ivs_engine     func   FF     setup     236.246    236.280  -0.034 ok
+   ivs_engine     func   FF     hold        7.068      7.071  -0.003 ok
+   ivs_engine     shift  SS     setup     591.399    591.399  +0.000 ok
+   ivs_engine     shift  FF     setup     759.446    759.446  -0.000 ok
+   handoff-readback: 8 slacks within 1.0 ps of sign-off
+
+The SS hold slack reads 0.97 ps apart, close to the 1 ps bound, and was not
+looked into. The slice's and release 1.1's 16 slacks stayed within 0.13 ps.
+
 Chains
 ------
 

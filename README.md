@@ -11,148 +11,115 @@ lattice set-up. The block is built in ASAP7 for 1.067 GHz (937 ps) at SS,
 ![Top level after detailed routing, with the M8 and M9 power mesh hidden](doc/layout.png)
 
 The routed slice, with its 16 node banks in two columns, is drawn in
-`doc/layout_slice.png`. Both pictures come from `make layout-picture`.
+`doc/layout_slice.png`. Both pictures come from `make layout-picture` and
+show release 1.1, whose placement revision 2 keeps.
 
 ## Targets and results
 
-Figures come from the release run of release 1.1: `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 93741a7 with an
-empty build folder, which rebuilt both levels to GDS, ran the whole sign-off
-of each with the release bars, and then the project's own checks. The benches
-give the same cycle figures at every commit since RTL freeze. "SS" is 0.63 V,
-100 C with 5% OCV and the specification's uncertainties. The SRAM macros have
-only a typical timing view, so the memory paths at SS and FF are timed on it
-with a 10% derate, and their slack is an estimate. The SRAMs' power is the
-stated 1.5 mW per 128x64 and 3.0 mW per 256x128, so power and static IR drop
-are estimates. Release 1.0's figures are in `runs/2026-12-21-release.rst`.
+Revision 2 adds one APB register, ITER_LIMIT, which lowers the number of
+lattice pricings spent on a quote that does not converge. It is made as an
+ECO on release 1.1's routed top, and the slices are release 1.1's. Figures
+come from sign-off runs in a clean clone with an empty build folder, without
+the release bars: the slice and release 1.1's top at commit 3821643, and
+revision 2's top at commit 97a272e, beside that slice run. The project's
+own checks of revision 2 ran on the same layout in the project's build
+folder. Release 1.1's own checks were not run again apart from CI's layout
+checks, since its layouts are unchanged. "SS" is 0.63 V, 100 C with 5% OCV and the
+specification's uncertainties. The SRAM macros have only a typical timing
+view, so the memory paths at SS and FF are timed on it with a 10% derate, and
+their slack is an estimate. The SRAMs' power is the stated 1.5 mW per 128x64
+and 3.0 mW per 256x128, so power and static IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, top bench `workload`, model |
+| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0), also at a limit of 12 | slice bench `sustained`, top bench `workload` on the patched RTL, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | top bench `workload`, `eight` |
 | core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF), both modes | slice sign-off |
-| core_clk, top | 937 ps | setup +18.0 ps (SS), hold +6.2 ps (FF); shift setup +758.3 ps | top sign-off |
-| core_clk flat across both levels | 937 ps | func setup +17.2 ps (SS), hold +5.7 ps (FF); shift setup +748.2 ps, hold +5.7 ps | `make flat-timing` |
+| core_clk, revision 2's top | 937 ps, and within 3 ps of 1.1's +18.0 and +6.2 ps | setup +18.2 ps (SS), hold +7.1 ps (FF); shift setup +591.4 ps | ECO sign-off |
+| core_clk flat across both levels | 937 ps | func setup +17.2 ps (SS), hold +5.2 ps (FF); shift setup +556.6 ps, hold +5.2 ps | `make eco-flat-timing` |
 | static IR drop in a slice (estimate) | at most 1.0% | 0.52% | slice sign-off |
-| static IR drop, top grid (estimate) | at most 2.0% | 1.76% (VDD), 1.55% (VSS) | top sign-off |
-| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top (1.0's) | 82.6 mW per slice, 362.7 mW top with the slices | sign-off power and goals |
-| cell area | at most 7,600 and 16,740 um2 (1.0's) | 7,430 um2 slice, 15,722 um2 top | sign-off placement and goals |
-| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice (-57%), 5,100 top (-69%) | `make hold-count` |
-| SLVT share | at most 25% of cells per level | 7.5% slice, 11.2% top | `make check-vt` |
-| utilization, slice and top region | 63% | 62.7% and 63.2% at placement | `make check-floorplan` |
-| plain channels between slices | at most 12 um | 11.96 um | `make check-floorplan` |
-| outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2, ratio 2.000) | sign-off goals, `make check-floorplan` |
-| withdrawn 256x64 shape | zero instances | 0 at both levels | `make check-withdrawn` |
-| south-edge pin order | the neighbour's order | 391 pins in order | `make check-south-pins`, `doc/south_pins.rst` |
+| static IR drop, top grid (estimate) | at most 2.0% | 1.75% on the worse rail | ECO sign-off |
+| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top | 82.6 mW per slice, 362.7 mW top with the slices | sign-off power and goals |
+| cell area | at most 7,600 and 16,740 um2 | 7,430 um2 slice, 15,741 um2 top | sign-off placement and goals |
+| ECO: start cells moved | 0 | 0 | ECO sign-off, frozen and goals |
+| ECO: cells added | at most 400 | 215 (12 flops, 132 cone cells, 11 repair and 60 hold buffers); 32 removed, none resized | ECO sign-off, frozen and goals |
+| ECO: nets rerouted | at most 1,000 | 581 | ECO sign-off, frozen and goals |
+| ECO: ports, pins, pin order, outline, placement, clock tree | kept | kept, but for the 12 new flops' clock pins and the 32 removed cells listed with their reason | ECO sign-off, frozen |
+| equivalence of the final netlist | proved | proved against the patched RTL and the patched synthesis | `make eco-equiv`, sign-off equiv and rtl |
+| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice, 5,157 top (1.1's top: 5,100) | `make hold-count`, `make eco-hold-count` |
+| SLVT share | at most 25% of cells per level | 7.5% slice, 11.1% top | `make eco-check-vt` |
+| utilization, slice and top region | 63% | 62.7% and 63.2% at placement (1.1's, kept) | `make eco-check-floorplan` |
+| plain channels between slices | at most 12 um | 11.96 um | `make eco-check-floorplan` |
+| outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2, ratio 2.000) | sign-off goals |
+| withdrawn 256x64 shape | zero instances | 0 at both levels | `make eco-check-withdrawn` |
+| south-edge pin order | the neighbour's order | 391 pins in order | `make eco-check-south-pins`, `doc/south_pins.rst` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
-| cells at first synthesis (plan 68,000 and 58,000) | | 44,927 per slice, 85,203 top | synthesis |
-| router DRC | none | 0 at both levels | flow, route and ECO stages |
-| hand-off views read back | sign-off's slack within 1 ps | 16 of 16 slacks within 0.13 ps | `make handoff-readback` |
-| scan chains | 40, full scan | 39 `core_clk` chains of 1,073 or 1,074 flops across both levels, 403 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make scan-shift`, `make check-floorplan` |
-| coverage of lines and branches | 90% | 100% and 100% slice, 99.5% and 97.6% top | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 95% slice, 93% and 80% top | sign-off mutants |
+| router DRC | none | 0 at both levels and in the ECO | flow and ECO stages |
+| hand-off views read back | sign-off's slack within 1 ps | revision 2: 8 of 8 slacks within 0.98 ps; slice and 1.1 top: 16 of 16 within 0.13 ps | `make handoff-readback` |
+| scan chains | 40, full scan, balanced within one flop | 39 `core_clk` chains of 1,073 (11) or 1,074 (28) flops across both levels, 411 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make eco-scan-shift`, `make eco-check-floorplan` |
+| coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (patched RTL) | sign-off coverage |
+| mutants caught | 85% and 70% | 97% and 95% slice, 90% and 75% top (patched RTL) | sign-off mutants |
 
 ## Status
 
-Both levels are signed off at commit 93741a7, release 1.1. The release run
-from a clean checkout ended in SIGNOFF PASS at both levels with the release
-bars, every project check of `make signoff` passed, and `make handoff
-handoff-readback` matched all 16 slacks of sign-off within 1 ps.
-`signoff/pending` is empty. The round that led to the release is recorded in
-`runs/2026-12-22-hold-recovery.rst` and its last step, the slice views, in
-`runs/2026-12-22-slice-view-wires.rst`. CI (`.ci/run`, with an empty HOME)
-passed in 406 s in a clean clone of commit 05977bb, its 18 parts side by
-side on an otherwise idle machine. Its longest part was the top's function
-checks (383 s). Its layouts gave the release's figures again (1,323 and
-5,100 hold-repair cells, 7,430.14 and 15,722.47 um2, SLVT 7.5% and 11.2%).
-
-RTL freeze is declared on the RTL of commit a62f107 (declared at 5176b38), and
-no RTL has changed since. The outline is 464.9 x 232.5 um (108,072 um2 in
-sign-off), with four slices of 88.506 x 200.07 um along the north edge,
-channels of 11.96 um, a centre column of 76.5 um, a south band of 28.1 um and
-a west strip of 6 um.
+Revision 2's whole sign-off run ended in SIGNOFF PASS (commit 97a272e), as
+did the slice's and release 1.1's top's in the same build (commit 3821643),
+and every project check on revision 2's top passed. Revision 2 is not
+released, because its release run has not been made. `signoff/pending` is
+empty. The ECO is recorded in `runs/2026-12-22-eco1-iteration-limit.rst`.
+CI (`.ci/run`, with an empty HOME) @CI@
 
 Open:
 
-- Sign-off's DRC checks a fifth of the windows in each run. On release
-  1.1's layouts it ran its default draw once, 38 of the slice's 189 windows
-  and 226 of the top's 1,128, all clean. Three seeds on release 1.0's
-  layouts had covered 76 and 317. The rest was not checked.
-- The top's IR analysis gives each of a slice's supply pins its share of the
-  slice's current at one point, which overstates the drop along the pins.
-  The 16 um bump pad is our assumption, since the plan names only the sites.
+- The release run of revision 2 (`make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout, which signs off the slice, release 1.1's top and
+  revision 2's top in one run) has not been made, so 1.2 is not released.
+- Sign-off's DRC checks a fifth of the windows in each run, its default
+  draw: 38 of the slice's 189 windows and 226 of the top's 1,128, all clean.
+  The rest was not checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
-  and typical-only views, as said above.
-- Six top mutants and two slice mutants survive in the release run's
-  draw. `doc/verification.rst` gives each one's reason.
-- Of the top's 5,100 hold-repair cells, 2,904 serve registers whose launch
-  and capture clocks part at the root of the tree that the tree builder
-  makes, and 1,390 serve registers fed from input ports at their budgets.
-  Neither class was changed.
-- With the new slice views the top's tree reaches the slices' clock pins
-  with slews of 28 to 38 ps (15 to 21 ps before) and clocks the top's
-  registers about 22 ps later, which raised the boundary class by 443 cells
-  and the port skew to 32.2 ps (46.9 ps allowed). The cause in the tree
-  builder was not looked into.
+  and typical-only views, as said above. The top's IR analysis gives each of
+  a slice's supply pins its share of the slice's current at one point.
+- Seven top mutants of the revision-2 draw survive, one of them new (the
+  bundle's launch held at 1), and two in the slice. `doc/verification.rst`
+  gives each one's reason.
+- The ECO added 60 hold buffers, most on the paths from `apb_pwdata` into
+  ITER_LIMIT, whose minimum input delay is 0. The top's hold-repair classes
+  of release 1.1 (2,904 register and 1,390 boundary cells) were not changed.
+- A limit or tolerance write may meet a quote's test in a window in which
+  either value is allowed (`doc/interface.rst`, Requests that meet).
 
-## Release 1.1
+## Release 1.2 (revision 2, not yet released)
 
-Release 1.1 is commit 93741a7. It keeps the RTL, the benches, the
-specification's margins and the port budgets of release 1.0, and removes
-hold buffering at its causes:
+Revision 2 adds ITER_LIMIT at 0x028 (3 to 12, reset 12, other words refused
+with `apb_pslverr`), carries the limit to the core in the configuration
+bundle, retires a quote as MAXITER once its pricing count reaches the core's
+limit, and reads ID 0x49565302. With the limit at 12 every result, cycle
+count and counter equals revision 1's. `doc/interface.rst` and
+`doc/specification.rst` describe it, and `doc/design_review.rst` has the
+review of the change.
 
-- The scan chains are stitched again once the clock tree stands, in the
-  order of a walk down the tree, so that neighbours on a chain share a leaf.
-- Hold is repaired on the extracted wires of an ECO stage at both levels,
-  not on the global routes, whose estimate read the top's tree 27 to 51 ps
-  late.
-- The slice's node banks sit one level higher up their clock branch, ahead of
-  the registers that write them.
-- SLVT cells with setup to spare go back to LVT after routing.
-- The slice's timing views, which the top is laid out and signed off
-  against, are written on the same extraction as sign-off's.
+The frozen RTL, design lists, constraints and flow of release 1.1 are not
+edited, so make rebuilds release 1.1 exactly. The RTL and test changes are
+patches in `eco/iteration_limit/`, which make applies to copies under
+`build/ivs_engine_eco1/src`. The ECO synthesizes the patched top with 1.1's
+script and settings, finds the registers whose function changed by proving a
+miter of the two netlists (8 changed data and enable pins, 12 new registers),
+copies their fan-in cones into 1.1's final database with every start cell
+locked, puts the new flops on their clock leaves and scan chains, repairs
+inside the incremental global route, routes and fills. Its own sign-off
+configuration is `signoff/ivs_engine_eco1.toml`, with a frozen check against
+1.1's routed top and the ECO's goals.
 
-Hold-repair cells fell from 3,062 to 1,323 in the slice and from 16,404 to
-5,100 at the top, cell area from 7,599 to 7,430 um2 and from 16,733 to
-15,722 um2, and power from 82.9 to 82.6 mW and from 363.8 to 362.7 mW. Setup
-is better than release 1.0's at both levels (+26.9 and +18.0 ps against
-+23.7 and +15.2 ps), as is hold (+9.7 and +6.2 ps against +7.1 and +5.6 ps),
-and the shift mode keeps over 740 ps of setup. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
-SIGNOFF PASS at both with nothing open, and the project's checks passed: flat
-timing in both modes, the scan shift of all 40 chains, the four-state
-simulation, floorplan and scan, SLVT share, withdrawn shape, south-pin order,
-the hold-cell count and the equivalence of both final netlists. `make
-handoff` then built the views of both levels, and `make handoff-readback`
-matched all 16 slacks within 0.13 ps.
+Not checked for revision 2: the release run, the DRC windows that sign-off's
+draw left out, and TT in the hand-off read-back.
 
-An earlier release run, of commit 4c15597, passed sign-off and every project
-check in the same way, but its hand-off read-back differed by 6.1 ps on the
-top's functional setup, because the flow's slice views then came from the
-layout tool's own extraction. That commit is not a release.
+## Earlier releases
 
-Not checked in the release: the DRC windows that no seed drew, the SRAMs'
-own timing and power beyond their stated views, TT in the hand-off
-read-back, and the variants of the round in sign-off (they were judged in
-the flow).
-
-## Release 1.0
-
-Release 1.0 is commit d89fb93. From a clean checkout of it,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt both levels to GDS and gave
-SIGNOFF PASS at both with nothing open, and the project's checks passed: flat
-timing in both modes, the scan shift of all 40 chains, the four-state
-simulation, floorplan and scan, SLVT share, withdrawn shape, south-pin order
-and the equivalence of both final netlists. `make handoff` then built the
-views of both levels, and `make handoff-readback` matched sign-off's slack
-within 1 ps at SS and FF.
-
-Not checked in the release: the DRC windows that no seed drew, the SRAMs'
-own timing and power beyond their stated views, and TT in the hand-off
-read-back. The hand-off package and what the parent needs are described in
-`doc/integration.rst`. The tools that the project needs, and which one runs
-each step, are listed in `tools/README.rst`. The sign-off is the installed
-`signoff` command.
+- Release 1.1, commit 93741a7: SIGNOFF PASS at both levels in its release run,
+  `runs/2026-12-22-slice-view-wires.rst`.
+- Release 1.0, commit d89fb93: SIGNOFF PASS at both levels in its release run,
+  `runs/2026-12-21-release.rst`.
 
 ## Layout of the repository
 
@@ -164,6 +131,7 @@ each step, are listed in `tools/README.rst`. The sign-off is the installed
 | `tb/`, `tests/` | testbenches, unit benches, model tests, generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both levels, functional and shift modes |
 | `flow/` | layout scripts per level: floorplan, grid, placement, clock, routing |
+| `eco/` | revision 2: RTL and test patches, the cone search and the ECO scripts |
 | `scripts/` | kit set-up and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -179,18 +147,16 @@ The test command, which CI runs, is:
 
     make test
 
-It runs 18 parts side by side, each in a make of its own with its log in
-`build/ci/`: the model tests, the unit and engine benches and the four-state
-simulation, the sign-off function checks of both levels (lock, design, bench,
-coverage, mutants), the layout flow of both levels at full size through the
-top's ECO and final stages on eight threads, sign-off's early check of each
-level once it is placed, the equivalence proof of each level once it is
-final, and the layout checks. A summary at the end fails the run if any part
-failed. `make signoff` rebuilds every level from a clean checkout, runs the
-whole sign-off of the slice and then of the top (`SIGNOFF_FLAGS=--release`
-for the release bars), and then the project's own checks (flat timing in
-both modes, scan shift, four-state simulation, floorplan and scan, SLVT
-share, withdrawn shape, south-pin order, equivalence). `make handoff` then
-builds the hand-off views of both levels, and `make handoff-readback` reads
-them back against sign-off. Stages are redone when an input's content
-changes, not its date.
+It runs 24 parts side by side, each in a make of its own with its log in
+`build/ci/`: the model tests, the benches, unit benches and four-state
+simulation of release 1.1 and of revision 2, the sign-off function checks of
+the three configurations, the layout flow of both levels at full size
+through the final stage, the revision-2 ECO on that routed top, sign-off's
+early check of each level, the equivalence proofs and the layout checks. A
+summary at the end fails the run if any part failed. `make signoff` rebuilds
+everything from a clean checkout, runs the whole sign-off of the slice, the
+top and revision 2's top (`SIGNOFF_FLAGS=--release` for the release bars),
+and then the project's own checks on both tops. `make handoff` builds the
+hand-off views of the slice, the top and revision 2's top, and `make
+handoff-readback` reads them back against sign-off. Stages are redone when an
+input's content changes, not its date.
