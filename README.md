@@ -67,7 +67,10 @@ did the slice's and release 1.1's top's in the same build (commit 3821643),
 and every project check on revision 2's top passed. Revision 2 is not
 released, because its release run has not been made. `signoff/pending` is
 empty. The ECO is recorded in `runs/2026-12-22-eco1-iteration-limit.rst`.
-CI (`.ci/run`, with an empty HOME) @CI@
+CI (`.ci/run`, with an empty HOME) passed its 24 parts in 1,714 s in a
+clean clone of commit 738d657. Its longest part was revision 2's benches
+(1,254 s, most of it the simulator's build), and its layouts and checks of
+revision 2 passed as above.
 
 Open:
 
