@@ -77,6 +77,13 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(BUILD)/$(ECO_SLICE)/final.gds scrip
 	$(STREAM) --lef $(abspath $(KIT_DIR))/lef/fakeram_256x128.lef \
 	  --lef $(abspath $(BUILD))/$(SLICE)/views/$(SLICE).lef --gds $(BUILD)/$(SLICE)/final.gds --def $< --out $@
 
+# PICTURE
+# doc/eco1_cells.png: the cells that the ECO added, on the top's outline.
+.PHONY: eco-picture
+eco-picture: $(BUILD)/$(ECO_TOP)/final.def $(ECO_DIR)/final.def scripts/eco_picture.py
+	$(PYTHON) scripts/eco_picture.py --before $(BUILD)/$(ECO_TOP)/final.def --after $(ECO_DIR)/final.def \
+	  --lefs $(KIT_DIR)/lef/fakeram_256x128.lef $(BUILD)/$(SLICE)/views/$(SLICE).lef --image doc/eco1_cells.png
+
 # HAND-OFF
 # The top's views as release 1.1's, under the cell's own name in a folder of
 # the revision's name. Release 1.1's scripts write to

@@ -59,13 +59,33 @@ saves ``eco_edit``, ``eco_repair`` and ``eco_route`` on the way:
   ahead of the nearest flop under that root. The eight APB flops join chain
   39. The four ``core_iter_limit`` flops go to chains 2, 5, 10 and 15, each
   among the shortest at its turn.
-- Design repair with 20% slew and capacitance margins added 11 buffers, and
-  hold repair with 3 ps of margin added 60, most of them on the paths from
-  ``apb_pwdata`` into ``iter_limit``. Start cells are kept from sizing.
+- Design repair with 20% slew and capacitance margins added 11 buffers.
+  Hold repair with 3 ps of margin found no endpoint below the margin (the
+  worst was ``u_ingress.fields_q[77]`` at +3.2 ps), but the repair also pads
+  endpoints that it judges too close to the margin for coupling and
+  variation. It added 60 buffers and resized 4 of the new cells. Start cells
+  are kept from sizing.
 - 410 nets had their wires removed, the incremental global route was closed,
   the router routed them with no violation, and the second extraction gave
   the report below. The fillers clear of the new cells came back under their
   own names (169,750), and the gaps took new ones.
+
+Traced from the final DEF, 8 of the 60 hold buffers lead to the new logic
+(5 into ``iter_limit`` from ``apb_pwdata``, one into ``pslverr`` and one on
+each of two new flops' scan inputs). The other 52 pad paths of 1.1 that the
+ECO did not edit: 21 into ``u_ingress.fields_q``, 7 into the egress queue,
+6 into ``u_feedback.su_constants_q``, 3 into the spine's root registers,
+3 into ``sigma_hi`` and 12 elsewhere. A run with the padding left out was
+not made, so whether those buffers are needed at sign-off is not known.
+
+The picture below, drawn by ``make eco-picture`` from 1.1's and revision 2's
+final DEFs, marks the 215 added cells on the outlines of the slices and the
+context memories: flops red, cone cells orange, hold buffers blue and design
+repair buffers purple. The hold buffers up the middle column pad paths into
+the feedback unit's constant registers, the egress queue and two context
+memories' write data.
+
+.. image:: ../doc/eco1_cells.png
 
 Before and after, from the flow's reports of the final extraction::
 
