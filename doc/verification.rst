@@ -321,6 +321,14 @@ are ``ivs_divider_seq.sv:24``, ``ivs_fixed.sv:17``, ``ivs_divider_bank.sv:80``,
   either value (Requests that meet), so no test at the ports can tell the
   mutant apart. We found no port-visible effect and wrote no test for it.
 
+The release run of 1.2 (commit 77bef18) drew ``slice_seed.sv:80`` in place of
+``ivs_constants.sv:108`` for revision 2 and caught it, so it caught 27 of 30
+general mutants and 16 of 20 in control logic (``mutants_percent`` 90,
+``control_mutants_percent`` 80). Its survivors are the other seven above. In
+the same run release 1.1's top drew ``ivs_constants.sv:108`` again and caught
+28 of 30 and 15 of 20 (93.333 and 75), and the slice caught 29 of 30 and 19
+of 20.
+
 Four-state simulation
 ---------------------
 

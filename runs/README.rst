@@ -337,6 +337,16 @@ this file.
      - 0, deck clean (default draw)
      - 15,741 (sign-off's cell area); 362.68 mW
      - 97a272e, SIGNOFF PASS, rows of signoff.csv
+   * - release run of 1.2, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - slice, 1.1 top, revision 2
+     - GDS and sign-off
+     - slice +26.9, 1.1 top +18.0, revision 2 +18.2 (sign-off, SS); flat +17.2 on both tops
+     - 0
+     - slice +9.7, 1.1 top +6.2, revision 2 +7.1 (FF); flat +5.7 and +5.2
+     -
+     - 0, deck clean (default draw)
+     - 7,430, 15,722 and 15,741 (sign-off's cell area)
+     - 77bef18, SIGNOFF PASS for all three, hand-off read-back 8 of 8 and 16 of 16, see 2026-12-23-release-1.2
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see

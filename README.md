@@ -19,12 +19,10 @@ show release 1.1, whose placement revision 2 keeps.
 Revision 2 adds one APB register, ITER_LIMIT, which lowers the number of
 lattice pricings spent on a quote that does not converge. It is made as an
 ECO on release 1.1's routed top, and the slices are release 1.1's. Figures
-come from sign-off runs in a clean clone with an empty build folder, without
-the release bars: the slice and release 1.1's top at commit 3821643, and
-revision 2's top at commit 97a272e, beside that slice run. The project's
-own checks of revision 2 ran on the same layout in the project's build
-folder. Release 1.1's own checks were not run again apart from CI's layout
-checks, since its layouts are unchanged. "SS" is 0.63 V, 100 C with 5% OCV and the
+come from the release run of 1.2 at commit 77bef18, in a clean clone with an
+empty build folder, which signed off the slice, release 1.1's top and
+revision 2's top and ran the project's checks on both tops
+(`runs/2026-12-23-release-1.2.rst`). "SS" is 0.63 V, 100 C with 5% OCV and the
 specification's uncertainties. The SRAM macros have only a typical timing
 view, so the memory paths at SS and FF are timed on it with a 10% derate, and
 their slack is an estimate. The SRAMs' power is the stated 1.5 mW per 128x64
@@ -58,25 +56,21 @@ and 3.0 mW per 256x128, so power and static IR drop are estimates.
 | hand-off views read back | sign-off's slack within 1 ps | revision 2: 8 of 8 slacks within 0.98 ps; slice and 1.1 top: 16 of 16 within 0.13 ps | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | 39 `core_clk` chains of 1,073 (11) or 1,074 (28) flops across both levels, 411 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make eco-scan-shift`, `make eco-check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (patched RTL) | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 95% slice, 90% and 75% top (patched RTL) | sign-off mutants |
+| mutants caught | 85% and 70% | 97% and 95% slice, 90% and 80% top (patched RTL) | sign-off mutants |
 
 ## Status
 
-Revision 2's whole sign-off run ended in SIGNOFF PASS (commit 97a272e), as
-did the slice's and release 1.1's top's in the same build (commit 3821643),
-and every project check on revision 2's top passed. Revision 2 is not
-released, because its release run has not been made. `signoff/pending` is
-empty. The ECO is recorded in `runs/2026-12-22-eco1-iteration-limit.rst`.
-CI (`.ci/run`, with an empty HOME) passed its 24 parts in 1,714 s in a
-clean clone of commit 738d657. Its longest part was revision 2's benches
-(1,254 s, most of it the simulator's build), and its layouts and checks of
-revision 2 passed as above.
+Release 1.2 is signed off. Its release run at commit 77bef18 gave SIGNOFF
+PASS with the release bars for `lattice_slice`, `ivs_engine` (release 1.1,
+rebuilt unchanged) and `ivs_engine_eco1` (revision 2), every project check
+passed on both tops, and the hand-off views of revision 2 read back 8 of 8
+slacks within 1 ps. `signoff lock` passes and `signoff/pending` is empty.
+The ECO is recorded in `runs/2026-12-22-eco1-iteration-limit.rst`, with a
+picture of its new cells. CI (`.ci/run`, with an empty HOME) passed in
+1,611 s on commit 77bef18.
 
 Open:
 
-- The release run of revision 2 (`make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout, which signs off the slice, release 1.1's top and
-  revision 2's top in one run) has not been made, so 1.2 is not released.
 - Sign-off's DRC checks a fifth of the windows in each run, its default
   draw: 38 of the slice's 189 windows and 226 of the top's 1,128, all clean.
   The rest was not checked.
@@ -86,13 +80,17 @@ Open:
 - Seven top mutants of the revision-2 draw survive, one of them new (the
   bundle's launch held at 1), and two in the slice. `doc/verification.rst`
   gives each one's reason.
-- The ECO added 60 hold buffers, most on the paths from `apb_pwdata` into
-  ITER_LIMIT, whose minimum input delay is 0. The top's hold-repair classes
-  of release 1.1 (2,904 register and 1,390 boundary cells) were not changed.
+- The ECO's hold repair added 60 buffers without a violation, padding
+  endpoints near its margin, 52 of them on paths of release 1.1. A run
+  without that padding was not made. The top's hold-repair classes of
+  release 1.1 (2,904 register and 1,390 boundary cells) were not changed.
+- Revision 2's hand-off SDC refers the APB input delays to a register that
+  the clock reaches 1.0 ps before sign-off's choice, so its SS hold reads
+  0.972 ps lower on the views. Why the choices differ was not traced.
 - A limit or tolerance write may meet a quote's test in a window in which
   either value is allowed (`doc/interface.rst`, Requests that meet).
 
-## Release 1.2 (revision 2, not yet released)
+## Release 1.2 (revision 2), commit 77bef18
 
 Revision 2 adds ITER_LIMIT at 0x028 (3 to 12, reset 12, other words refused
 with `apb_pslverr`), carries the limit to the core in the configuration
@@ -114,8 +112,8 @@ inside the incremental global route, routes and fills. Its own sign-off
 configuration is `signoff/ivs_engine_eco1.toml`, with a frozen check against
 1.1's routed top and the ECO's goals.
 
-Not checked for revision 2: the release run, the DRC windows that sign-off's
-draw left out, and TT in the hand-off read-back.
+Not checked for revision 2: the DRC windows that sign-off's draw left out,
+and TT in the hand-off read-back.
 
 ## Earlier releases
 
