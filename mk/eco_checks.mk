@@ -147,7 +147,7 @@ $(foreach mode,func shift,$(foreach corner,SS FF TT,$(eval $(call eco_handoff_mo
 # hand-off Liberty, compared with the ECO's sign-off report. The sessions name
 # the cell, so they are compared apart from release 1.1's.
 ECO_READBACK_DIR ?= $(BUILD)/handoff/readback/$(ECO)
-ECO_READBACK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_READBACK_DIR)/$(mode)-$(corner).txt))
+ECO_READBACK_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF TT,$(ECO_READBACK_DIR)/$(mode)-$(corner).txt))
 
 handoff-readback: eco-handoff-readback
 
@@ -171,4 +171,4 @@ $(ECO_READBACK_DIR)/$(1)-$(2).txt: $(ECO_HANDOFF_BASE).v $(ECO_HANDOFF_BASE)_$(2
 	  || (tail -n 20 $(ECO_READBACK_DIR)/$(1)-$(2).log; rm -f $$@; false)
 	@cat $$@
 endef
-$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call eco_readback_session,$(mode),$(corner)))))
+$(foreach mode,func shift,$(foreach corner,SS FF TT,$(eval $(call eco_readback_session,$(mode),$(corner)))))

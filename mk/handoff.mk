@@ -77,8 +77,8 @@ $(HANDOFF_DIR)/%_signoff.txt: $(HANDOFF_DIR)/%_signoff.json scripts/signoff_verd
 
 # READ-BACK
 # The hand-off views in fresh timing sessions: the top's Liberty and abstract
-# alone, then each level's netlist, SPEF and SDC with setup and hold at SS and
-# FF, one session per mode and corner. The slacks must agree with sign-off's
+# alone, then each level's netlist, SPEF and SDC with setup and hold at SS, FF
+# and TT, one session per mode and corner. The slacks must agree with sign-off's
 # report within READBACK_TOLERANCE_PS, and a figure that can't be read fails.
 # The sessions run in the open timer that sign-off times in, because the
 # layout tool's timer read the top's setup at SS 3 ps short on the same files.
@@ -89,8 +89,9 @@ READBACK_MACRO_LIBS_lattice_slice := $(KIT_DIR)/lib/fakeram7_128x64.lib
 READBACK_MACRO_LIBS_ivs_engine    := $(KIT_DIR)/lib/fakeram_256x128.lib
 readback_slice_lib_SS := $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_slow.lib
 readback_slice_lib_FF := $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_fast.lib
+readback_slice_lib_TT := $(HANDOFF_DIR)/$(SLICE)/$(SLICE)_typical.lib
 readback_seq_lib = $(foreach vt,LVT SLVT,$(READBACK_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-readback_sessions := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(level)-$(mode)-$(corner))))
+readback_sessions := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)-$(mode)-$(corner))))
 READBACK_ARCS := core_clk result_valid core_clk {result_data[0]} core_clk quote_ready core_clk quote_valid \
                  core_clk {quote_data[0]} core_clk result_ready apb_clk {apb_prdata[0]} apb_clk apb_psel
 
