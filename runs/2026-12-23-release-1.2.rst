@@ -126,5 +126,36 @@ AO332x1 ``eco1__139609_`` abuts a filler. The rule is one that stock blocks
 break too, so sign-off counts it with the other stock markers and does not
 judge it. Release 1.1's draw has none.
 
-Not checked in this run: TT in the hand-off read-back, and the DRC windows
-outside the draw.
+Two more draws of the DRC windows (``signoff run ... --only drc --seed 1``
+and ``--seed 2``, each with its own ``--out``) ran on the same GDS files of
+revision 2's top and of the slice, and passed: 226 and 38 windows each, with
+nothing judged. The draws overlap. Counted from the windows' contents, the
+three draws together checked 78 of the slice's 189 windows and about 310 of
+the top's 1,128 (a few windows of the top may be merged by that count). The
+other windows were not checked, and no draw ran on release 1.1's top.
+
+TT read-back
+------------
+
+The read-back sessions at SS and FF were then joined by TT at both levels
+(``mk/handoff.mk`` and ``mk/eco_checks.mk`` of the next commit, run on the
+same build). Sign-off times TT as well, so its report has the slacks to
+compare:
+
+.. code-block:: text
+
+   ivs_engine     func   TT     setup     164.606    164.534  +0.072 ok
+   ivs_engine     func   TT     hold       14.707     14.775  -0.068 ok
+   ivs_engine     shift  TT     setup     698.106    698.106  -0.000 ok
+   ivs_engine     shift  TT     hold       14.707     14.775  -0.068 ok
+   handoff-readback: 12 slacks within 1.0 ps of sign-off
+   ...
+   lattice_slice  func   TT     setup     150.853    150.474  +0.379 ok
+   lattice_slice  func   TT     hold       17.376     17.376  -0.000 ok
+   ivs_engine     func   TT     setup     165.596    164.602  +0.994 ok
+   ivs_engine     func   TT     hold       13.707     13.726  -0.019 ok
+   handoff-readback: 24 slacks within 1.0 ps of sign-off
+
+The first block is revision 2, the second the slice and release 1.1's top
+(shift rows left out here). Release 1.1's functional setup at TT reads
+0.994 ps better on the views, just inside the bound. Its path was not traced.

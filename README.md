@@ -53,7 +53,7 @@ and 3.0 mW per 256x128, so power and static IR drop are estimates.
 | south-edge pin order | the neighbour's order | 391 pins in order | `make eco-check-south-pins`, `doc/south_pins.rst` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
 | router DRC | none | 0 at both levels and in the ECO | flow and ECO stages |
-| hand-off views read back | sign-off's slack within 1 ps | revision 2: 8 of 8 slacks within 0.98 ps; slice and 1.1 top: 16 of 16 within 0.13 ps | `make handoff-readback` |
+| hand-off views read back | sign-off's slack within 1 ps | SS and FF: revision 2 8 of 8 slacks within 0.98 ps, slice and 1.1 top 16 of 16 within 0.13 ps; TT (after the release) 4 of 4 and 8 of 8 within 1 ps | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | 39 `core_clk` chains of 1,073 (11) or 1,074 (28) flops across both levels, 411 `apb_clk` flops on chain 39; 1,586 cycles flush all 40 | `make eco-scan-shift`, `make eco-check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (patched RTL) | sign-off coverage |
 | mutants caught | 85% and 70% | 97% and 95% slice, 90% and 80% top (patched RTL) | sign-off mutants |
@@ -71,9 +71,9 @@ picture of its new cells. CI (`.ci/run`, with an empty HOME) passed in
 
 Open:
 
-- Sign-off's DRC checks a fifth of the windows in each run, its default
-  draw: 38 of the slice's 189 windows and 226 of the top's 1,128, all clean.
-  The rest was not checked.
+- Sign-off's DRC checks a fifth of the windows in each run. With two more
+  draws it has checked 78 of the slice's 189 windows and about 310 of
+  revision 2's 1,128, all clean. The rest was not checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
   and typical-only views, as said above. The top's IR analysis gives each of
   a slice's supply pins its share of the slice's current at one point.
@@ -112,8 +112,10 @@ inside the incremental global route, routes and fills. Its own sign-off
 configuration is `signoff/ivs_engine_eco1.toml`, with a frozen check against
 1.1's routed top and the ECO's goals.
 
-Not checked for revision 2: the DRC windows that sign-off's draw left out,
-and TT in the hand-off read-back.
+Not checked for revision 2: the DRC windows that sign-off's draws left out.
+The hand-off read-back at TT, added after the release commit, matched
+sign-off within 0.07 ps for revision 2, and within 0.99 ps for release 1.1's
+top (functional setup).
 
 ## Earlier releases
 
