@@ -365,7 +365,12 @@ handoff`` under ``build/handoff/ivs_engine_eco1``, with the cell still named
 ``ivs_engine``, beside release 1.1's, and ``make handoff-readback`` compares
 them with the ECO's sign-off. In the clean build of the runs below the eight
 slacks of revision 2 read back within 0.98 ps of sign-off, the largest being
-the functional hold at SS.
+the functional hold at SS, and the release run of 1.2 (commit 77bef18) gave
+the same figures. The APB input delays of revision 2's SDC refer to
+``u_apb_regs.sigma_lo[1]``, where sign-off refers them to
+``u_config_sync.bundle_q[90]``, whose clock arrives 1.0 ps later at SS, and
+that is the 0.97 ps. At TT the four slacks of revision 2 read back within
+0.07 ps.
 
 The figures that the parent uses are given below for both. Revision 2's
 come from the ECO's sign-off run of commit 97a272e beside the slice's run of
