@@ -67,7 +67,8 @@ passed on both tops, and the hand-off views of revision 2 read back 8 of 8
 slacks within 1 ps. `signoff lock` passes and `signoff/pending` is empty.
 The ECO is recorded in `runs/2026-12-22-eco1-iteration-limit.rst`, with a
 picture of its new cells. CI (`.ci/run`, with an empty HOME) passed in
-1,611 s on commit 77bef18.
+1,611 s on commit 77bef18, and its 24 parts in 1,578 s in a clean clone of
+commit ccb8720.
 
 Open:
 
