@@ -6,10 +6,13 @@ This note gives what is seen at the ports and registers of ``ivs_engine`` and
 arithmetic section of the specification (:doc:`specification`), and nowhere
 else.
 
-The note describes revision 2, which adds the ITER_LIMIT register to release
-1.1. Where revision 1 (release 1.1) behaves differently, the text says so.
-With ITER_LIMIT at its reset value of 12, every result, cycle count and
-counter of revision 2 equals revision 1's.
+The note describes revision 3. Revision 2 added the ITER_LIMIT register to
+release 1.1, and revision 3 retires a quote whose market price is zero with
+status RANGE. Where revision 1 (release 1.1) or revision 2 behaves
+differently, the text says so. With ITER_LIMIT at its reset value of 12, every
+result, cycle count and counter of revision 2 equals revision 1's. For quotes
+whose market price is not zero, every result, cycle count and counter of
+revision 3 equals revision 2's, at every ITER_LIMIT.
 
 Clocks and resets
 -----------------
@@ -94,7 +97,7 @@ taken.
      - signed Q8.24, continuously compounded, per year
    * - 159:128
      - market price M
-     - unsigned Q16.16, currency
+     - unsigned Q16.16, currency; 0 is out of bounds in revision 3
    * - 168:160
      - steps N
      - unsigned, 1 to 511
@@ -239,8 +242,9 @@ the reset asserts.
    * - 0x000
      - ID
      - RO
-     - 0x49565302
-     - block identifier and revision (0x49565301 in revision 1)
+     - 0x49565303
+     - block identifier and revision (0x49565301 in revision 1, 0x49565302
+       in revision 2)
    * - 0x004
      - SIGMA_LO
      - RW
@@ -276,7 +280,8 @@ the reset asserts.
      - PRICINGS
      - RO
      - 0
-     - lattice pricings finished by all slices since the core reset
+     - lattice pricings finished by all slices since the core reset; a
+       quote with status RANGE adds none
    * - 0x020
      - CYCLES
      - RO
@@ -319,6 +324,22 @@ only if its whole 32-bit word lies in 3 to 12. Any other word (0, 2, 13 or
 The lower bound keeps the OUTSIDE test after the second pricing, and the
 upper bound is revision 1's fixed limit, so the iterations field never
 exceeds 12.
+
+Market price of zero
+~~~~~~~~~~~~~~~~~~~~
+
+In revision 3 a quote with M = 0 lies outside its bounds (0 < M <= 16 K, see
+the quote bounds in the specification). It retires like any RANGE quote, with
+its tag, status RANGE, iterations 0, volatility 0, price 0 and the floored bit
+clear, and it takes no pricing. QUOTES_IN and RESULTS_OUT count it, and
+PRICINGS does not. A quote with M = 1, the smallest price, is priced exactly
+as in revision 2.
+
+Revisions 1 and 2 price such a quote like any other. When the lattice price
+at the lower bracket end rounds to zero, it lies within the tolerance of M,
+and the quote reports CONVERGED at that end after one pricing. No implied
+volatility exists for a price of zero, and the one reported is set by
+SIGMA_LO, which is why revision 3 refuses the quote.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~

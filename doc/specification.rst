@@ -18,12 +18,17 @@ set-up. It sends each trial's constants to a slice and takes the root value
 back. The ports, the quote and result words, the registers and the reset
 behaviour are given in :doc:`interface`.
 
-This is revision 2. It adds one APB register, ITER_LIMIT, through which
-software can lower the number of pricings after which a quote that has not
-converged retires. Revision 2 is built as an ECO on the routed top of release
+This is revision 3. Revision 2 added one APB register, ITER_LIMIT, through
+which software can lower the number of pricings after which a quote that has
+not converged retires. It was built as an ECO on the routed top of release
 1.1 (revision 1), so the slices, ports, pins, clocks, memories, outline and
-floorplan below are those of release 1.1. Its RTL is kept as a change against
-release 1.1's, which stays buildable and signed off beside it.
+floorplan below are those of release 1.1. Revision 3 retires a quote whose
+market price is zero with status RANGE and reads 0x49565303 from ID. It is a
+metal-only change: spare cells are first placed into revision 2's routed top
+(the spare base, still revision 2 in function), and revision 3 is then made
+from those spares by changing only wires and vias on M1 to M4. The RTL of each
+revision is kept as a change against the one before, and release 1.1,
+revision 2 and the spare base stay buildable and signed off beside revision 3.
 
 The engine is built in ASAP7 for 1.067 GHz (937 ps) at SS, 0.63 V, 100 C,
 with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
@@ -130,8 +135,9 @@ are the core's copies at the edge at which the quote is taken, and
      - bank depth
    * - S > 0, K > 0, K <= 16 S, S <= 16 K
      - S/K fits Q8.24 with margin for the lattice
-   * - M <= 16 K
-     - M/K fits Q8.24
+   * - 0 < M <= 16 K
+     - no implied volatility exists for M = 0 (revision 3; revisions 1 and 2
+       bound only M <= 16 K); M/K fits Q8.24
    * - 45965 <= T <= 8 * 2**24 (one day to eight years)
      - sqrt(dt) fits Q2.30 and stays above 2**-11
    * - abs(r) <= 2**22 (0.25 per year)
