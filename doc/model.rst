@@ -29,6 +29,8 @@ numbers, and it gives the accuracy and throughput figures in this note.
      - generator of the vector files in ``tests/cases``
    * - ``model.limit_vectors``
      - generator of the limit sets of revision 2
+   * - ``model.zero_price_vectors``
+     - generator of the vector files of revision 3
 
 A lattice level is computed on NumPy ``uint64`` arrays, because no product
 there reaches 2**64 (a spot times u or d stays below 2**64, and
@@ -60,6 +62,44 @@ for each limit 3 to 12, and ``lowered`` (12 to 5), ``raised`` (5 to 9) and
 pricings under the default limit and have one result for each count. The
 configuration file of these sets adds the two limit words after TOLERANCE.
 The model tests hold each row to the retire rule and regenerate the files.
+
+Zero market price
+~~~~~~~~~~~~~~~~~
+
+Revision 3 adds the bound M > 0, so the market bound reads 0 < M <= 16 K.
+``constants``, ``solve`` and ``trajectory`` take the revision (1, 2 or 3,
+default 2), and only revision 3 applies the new bound. A quote with M = 0 then
+retires RANGE with iterations 0, volatility 0, price 0 and the floored bit
+clear. Revision 2 prices such a quote, and when its first lattice price is
+within the tolerance of zero it reports CONVERGED at the lower bracket end
+after one pricing. The two puts of the random set with tags 0x52000009 and
+0x52000019 do exactly that. With M > 0 every revision gives the same result at
+every limit. Note that M/K rounds to zero for M = 1 and a strike above 256, and
+such a quote is still priced.
+
+``python3 -m model.zero_price_vectors tests/cases`` (``make eco2-vectors``)
+writes the files of revision 3 beside those of revision 2, which stay as they
+are:
+
+- ``top_random_rev3_results.mem`` holds the random set's results under
+  revision 3. The set's quote and configuration files are reused unchanged.
+  No other committed top set holds a quote with M = 0.
+- ``top_zero_price`` is a set of its own for revision 3, described below.
+- ``units_constants_rev3.mem`` holds the 4,345 vectors of
+  ``units_constants.mem`` with their outputs under revision 3, followed by 85
+  added quotes. These are 40 quotes with M = 0 that revision 2 takes in range,
+  40 with M = 1 (12 of them with M/K zero) and 5 with M = 0 that fail another
+  bound as well. ``units_constants.mem`` holds no quote with M = 0, so its
+  vectors keep their outputs.
+
+The revision-3 unit vectors are derived from the committed
+``units_constants.mem``, and the generator stops if any of its vectors
+differs from the model. Each top file of revision 3 states in its header the
+PRICINGS count after one pass of the set, beside the count of revision 2. The
+model tests regenerate every vector file of revisions 1, 2 and 3 and compare
+them byte for byte, and they check that the committed sets give the same
+result under revisions 2 and 3 for every quote with M > 0 and every limit from
+3 to 12.
 
 Vector files
 ------------
@@ -131,6 +171,13 @@ engine out of order, so the testbench matches them by tag.
    * - ``top_random``
      - 30 random quotes of 1 to 63 steps, about half of them with one field
        moved to the edge of its range, reserved bits set
+   * - ``top_zero_price``
+     - revision 3 only, 36 quotes of 1 to 31 steps with the default
+       configuration: 11 with M = 0 (6 calls and 5 puts, the first quote among
+       them), 4 with M = 1, 20 that converge in 3 to 8 pricings and one RANGE
+       quote with M above 16 K. Revision 2 would converge on 6 of the M = 0
+       quotes at the first pricing and stop the other 5 OUTSIDE. PRICINGS is
+       138 after the set, against 154 in revision 2.
 
 Accuracy
 --------

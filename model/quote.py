@@ -10,6 +10,9 @@ T_MIN = 45965
 T_MAX = 8 << 24
 R_MAX = 1 << 22
 
+REVISIONS = (1, 2, 3)
+ZERO_PRICE_REVISION = 3     # first revision that takes M = 0 as out of bounds
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -82,8 +85,10 @@ class Constants:
     tag: int
 
 
-def constants(quote, config):
+def constants(quote, config, revision=2):
     """Quote constants, or None when a bound fails (status RANGE)."""
+    if revision not in REVISIONS:
+        raise ValueError("no revision %r" % (revision,))
     S, K, T, r, M, N = quote.spot, quote.strike, quote.expiry, quote.rate, quote.market, quote.steps
 
     # FIELD BOUNDS
@@ -92,6 +97,8 @@ def constants(quote, config):
     if S <= 0 or K <= 0 or K > 16 * S or S > 16 * K:
         return None
     if M > 16 * K:
+        return None
+    if M == 0 and revision >= ZERO_PRICE_REVISION:
         return None
     if not T_MIN <= T <= T_MAX:
         return None

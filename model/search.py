@@ -54,10 +54,10 @@ def changed_limit(old, new, after):
     return lambda i: old if i <= after else new
 
 
-def solve(quote, config, pricer=root, limit=MAX_ITERATIONS):
-    """Whole search of one quote, as the engine retires it."""
+def solve(quote, config, pricer=root, limit=MAX_ITERATIONS, revision=2):
+    """Whole search of one quote, as the engine of the given revision retires it."""
     limit_at = limit_schedule(limit)
-    c = constants(quote, config)
+    c = constants(quote, config, revision)
     if c is None:
         return Result(tag=quote.tag, volatility=0, price=0, iterations=0, status=RANGE, floored=0)
 
@@ -117,7 +117,7 @@ def solve(quote, config, pricer=root, limit=MAX_ITERATIONS):
     raise AssertionError("search ran past its last iteration")
 
 
-def trajectory(quote, config, old, new, pricer=root):
+def trajectory(quote, config, old, new, pricer=root, revision=2):
     """Results of one quote whose limit moves from old to new, indexed by the pricings tested under old."""
     prices = {}
 
@@ -126,4 +126,5 @@ def trajectory(quote, config, old, new, pricer=root):
             prices[trial] = pricer(trial)
         return prices[trial]
 
-    return [solve(quote, config, cached, changed_limit(old, new, after)) for after in range(MAX_ITERATIONS + 1)]
+    return [solve(quote, config, cached, changed_limit(old, new, after), revision)
+            for after in range(MAX_ITERATIONS + 1)]

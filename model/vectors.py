@@ -217,31 +217,45 @@ def node_updates(result):
     return sum((trial.steps + 1) * (trial.steps + 2) // 2 for _, trial, _ in result.trials)
 
 
-def write_top(out, name, config, entries, notes=()):
-    quotes = [HEADER] + ["// " + note for note in notes]
-    results = [HEADER] + ["// " + note for note in notes]
-    work = 0
+def outcome(result):
+    return "%s, %d iterations, volatility %.6f, price %.4f%s" % (
+        STATUS_NAMES[result.status],
+        result.iterations,
+        result.volatility / (1 << 28),
+        result.price / 65536,
+        ", floored" if result.floored else "",
+    )
+
+
+def top_files(config, entries, notes=(), header=HEADER, revision=2):
+    """Lines of a top set's quotes, results and configuration files, and its pricings and node updates."""
+    quotes = [header] + ["// " + note for note in notes]
+    results = [header] + ["// " + note for note in notes]
+    pricings = work = 0
     for quote, note, word in entries:
-        result = solve(quote, config)
+        result = solve(quote, config, revision=revision)
+        pricings += result.iterations
         work += node_updates(result)
         label = "// tag %08x: %s" % (quote.tag, note)
         quotes += [label, "%064x" % word]
-        outcome = "%s, %d iterations, volatility %.6f, price %.4f%s" % (
-            STATUS_NAMES[result.status],
-            result.iterations,
-            result.volatility / (1 << 28),
-            result.price / 65536,
-            ", floored" if result.floored else "",
-        )
-        results += [label, "//   " + outcome, "%032x" % result.word()]
+        results += [label, "//   " + outcome(result), "%032x" % result.word()]
     summary = "// %d quotes, %d node updates in all" % (len(entries), work)
     quotes.insert(1, summary)
     results.insert(1, summary)
-    config_lines = [HEADER, "// SIGMA_LO, SIGMA_HI, TOLERANCE"]
+    config_lines = [header, "// SIGMA_LO, SIGMA_HI, TOLERANCE"]
     config_lines += ["%08x" % value for value in (config.sigma_lo, config.sigma_hi, config.tolerance)]
-    (out / ("top_%s_quotes.mem" % name)).write_text("\n".join(quotes) + "\n")
-    (out / ("top_%s_results.mem" % name)).write_text("\n".join(results) + "\n")
-    (out / ("top_%s_config.mem" % name)).write_text("\n".join(config_lines) + "\n")
+    files = {"quotes": quotes, "results": results, "config": config_lines}
+    return files, pricings, work
+
+
+def write_lines(path, lines):
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_top(out, name, config, entries, notes=()):
+    files, _, _ = top_files(config, entries, notes)
+    for part, lines in files.items():
+        write_lines(out / ("top_%s_%s.mem" % (name, part)), lines)
 
 
 def entry(quote, note, reserved=0):
@@ -446,12 +460,19 @@ TOP_SETS = {
 }
 
 
+def build_top(name):
+    """Configuration, entries and notes of one top set, each set from its own seed."""
+    index = list(TOP_SETS).index(name)
+    build, config = TOP_SETS[name]
+    entries, notes = build(random.Random(2000 + index), config)
+    return config, entries, notes
+
+
 def write_top_sets(out, names=None):
-    for index, (name, (build, config)) in enumerate(TOP_SETS.items()):
+    for name in TOP_SETS:
         if names and name not in names:
             continue
-        rng = random.Random(2000 + index)
-        entries, notes = build(rng, config)
+        config, entries, notes = build_top(name)
         write_top(out, name, config, entries, notes)
 
 

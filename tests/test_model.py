@@ -1,5 +1,7 @@
 import math
 import random
+import subprocess
+import sys
 from pathlib import Path
 
 import pytest
@@ -12,10 +14,11 @@ from model.schedule import DEPTH, ROOT_DELAY, SEED, group_count, pricing_time, s
 from model.search import (CONVERGED, LIMIT_MIN, MAX_ITERATIONS, MAXITER, OUTSIDE, RANGE, Result, changed_limit,
                           solve, trajectory)
 from model.study import ACCURACY_LIMIT, accuracy_case
-from model import limit_vectors
+from model import limit_vectors, vectors, zero_price_vectors
 from model.vectors import HEADER, make_quote
 
 CASES = Path(__file__).parent / "cases"
+ROOT = Path(__file__).resolve().parents[1]
 
 
 def q16(x):
@@ -508,9 +511,9 @@ def test_r3_group_order_matches_level_order(lanes):
 
 
 # VECTOR FILES
-def read_words(name):
+def read_words(name, header=HEADER):
     lines = (CASES / name).read_text().splitlines()
-    assert lines[0] == HEADER
+    assert lines[0] == header
     return [int(line, 16) for line in lines if line and not line.startswith("//")]
 
 
@@ -584,3 +587,223 @@ def test_limit_rows_follow_the_rule():
                     assert count == (new if after < old else old)
             assert all((result >> 100) & 3 == MAXITER for result in row)
             assert row[0] == solve(Quote.from_word(word), config, limit=new).word()
+
+
+# REGENERATED FILES OF REVISIONS 1 AND 2
+def same_files(folder, names):
+    assert names
+    for name in names:
+        assert (folder / name).read_bytes() == (CASES / name).read_bytes(), name
+
+
+@pytest.mark.parametrize("name", sorted(vectors.SLICE_SETS))
+def test_slice_vectors_regenerate_unchanged(name, tmp_path):
+    vectors.write_slice_sets(tmp_path, {name})
+    same_files(tmp_path, ["slice_%s.mem" % name])
+
+
+@pytest.mark.parametrize("name", sorted(vectors.TOP_SETS))
+def test_top_vectors_regenerate_unchanged(name, tmp_path):
+    vectors.write_top_sets(tmp_path, {name})
+    same_files(tmp_path, ["top_%s_%s.mem" % (name, part) for part in ("quotes", "results", "config")])
+
+
+def test_unit_vectors_regenerate_unchanged(tmp_path):
+    subprocess.run([sys.executable, str(ROOT / "tests" / "units" / "gen_vectors.py"), "--out", str(tmp_path)],
+                   check=True)
+    same_files(tmp_path, ["units_%s.mem" % unit for unit in ("exp2", "divider", "setup", "constants", "secant")])
+
+
+def test_limit_unit_vectors_regenerate_unchanged(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "units_limit_secant.py"), "--out",
+                    str(tmp_path / "units_limit_secant.mem")], check=True, capture_output=True)
+    same_files(tmp_path, ["units_limit_secant.mem"])
+
+
+# ZERO PRICE BOUND OF REVISION 3
+def test_zero_price_is_out_of_bounds_only_in_revision_3():
+    quote = Quote(**{**GOOD, "market": 0})
+    for revision in (1, 2):
+        assert constants(quote, Config(), revision) is not None
+        result = solve(quote, Config(), revision=revision)
+        assert result.status != RANGE and result.iterations >= 1
+    assert constants(quote, Config(), 3) is None
+    result = solve(quote, Config(), revision=3)
+    assert (result.status, result.iterations, result.volatility, result.price, result.floored) == (RANGE, 0, 0, 0, 0)
+    assert result.word() == quote.tag | RANGE << 100
+
+
+def test_zero_price_clears_the_floored_bit():
+    quote = make_quote(100.0, 100.0, 1.0, 0.10, 0.0, 1, 0, 7)
+    assert solve(quote, Config(), revision=2).floored == 1
+    assert solve(quote, Config(), revision=3).floored == 0
+
+
+@pytest.mark.parametrize("strike", [q16(1), q16(100), q16(300)])
+def test_smallest_price_is_priced_alike(strike):
+    quote = Quote(**{**GOOD, "spot": strike, "strike": strike, "market": 1})
+    assert constants(quote, Config(), 3) == constants(quote, Config(), 2) is not None
+    words = {solve(quote, Config(), revision=revision).word() for revision in (1, 2, 3)}
+    assert len(words) == 1
+    assert solve(quote, Config(), revision=3).iterations >= 1
+
+
+@pytest.mark.parametrize("revision", [0, 4, "3"])
+def test_unknown_revision_is_refused(revision):
+    with pytest.raises(ValueError):
+        constants(Quote(**GOOD), Config(), revision)
+
+
+def test_random_set_zero_prices():
+    config = Config(*read_words("top_random_config.mem"))
+    quotes = [Quote.from_word(word) for word in read_words("top_random_quotes.mem")]
+    assert [quote.tag for quote in quotes if quote.market == 0] == [0x52000009, 0x52000019]
+    for quote in quotes:
+        if quote.market == 0:
+            before = solve(quote, config, revision=2)
+            assert (before.status, before.iterations, quote.put) == (CONVERGED, 1, 1)
+            assert solve(quote, config, revision=3).status == RANGE
+
+
+def cached_pricer():
+    prices = {}
+
+    def pricer(trial):
+        if trial not in prices:
+            prices[trial] = root(trial)
+        return prices[trial]
+
+    return pricer
+
+
+def data_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def committed_sets():
+    """Every committed top set, its configuration and its quotes."""
+    for path in sorted(CASES.glob("top_*_quotes.mem")):
+        name = path.name[len("top_"):-len("_quotes.mem")]
+        config = Config(*data_words(CASES / ("top_%s_config.mem" % name))[:3])
+        yield name, config, [Quote.from_word(word) for word in data_words(path)]
+
+
+def test_positive_prices_keep_revision_2_results_at_every_limit():
+    checked = 0
+    for name, config, quotes in committed_sets():
+        for quote in quotes:
+            if quote.market == 0:
+                continue
+            pricer = cached_pricer()
+            for limit in range(LIMIT_MIN, MAX_ITERATIONS + 1):
+                before = solve(quote, config, pricer, limit, revision=2)
+                assert solve(quote, config, pricer, limit, revision=3).word() == before.word(), (name, limit)
+                checked += 1
+    assert checked >= 10 * 150
+
+
+# VECTOR FILES OF REVISION 3
+REVISION_3_FILES = (["top_%s_rev3_results.mem" % name for name in zero_price_vectors.CHANGED_SETS]
+                    + ["top_zero_price_%s.mem" % part for part in ("quotes", "results", "config")]
+                    + ["units_constants_rev3.mem"])
+
+
+def test_revision_3_vectors_regenerate_unchanged(tmp_path):
+    for name in zero_price_vectors.CHANGED_SETS:
+        zero_price_vectors.write_changed_set(tmp_path, name)
+    zero_price_vectors.write_zero_price_set(tmp_path)
+    zero_price_vectors.write_constants_units(tmp_path, CASES)
+    assert sorted(path.name for path in tmp_path.iterdir()) == sorted(REVISION_3_FILES)
+    same_files(tmp_path, REVISION_3_FILES)
+
+
+def test_every_set_with_a_zero_price_has_revision_3_results():
+    holding = {name for name, _, quotes in committed_sets()
+               if name != "zero_price" and any(quote.market == 0 for quote in quotes)}
+    assert holding == set(zero_price_vectors.CHANGED_SETS)
+    for name in holding:
+        assert (CASES / ("top_%s_rev3_results.mem" % name)).exists()
+    old_units = read_unit_vectors("units_constants.mem")
+    assert not any(Quote.from_word(word >> 364).market == 0 for word in old_units)
+
+
+def summary_pricings(lines):
+    noted = [line for line in lines if line.startswith("// PRICINGS ")]
+    assert len(noted) == 1
+    return int(noted[0].split()[2])
+
+
+@pytest.mark.parametrize("name, quotes_file", [
+    ("top_random_rev3_results.mem", "top_random_quotes.mem"),
+    ("top_zero_price_results.mem", "top_zero_price_quotes.mem"),
+])
+def test_revision_3_results_agree_with_the_model(name, quotes_file):
+    stem = quotes_file[:-len("_quotes.mem")]
+    header = zero_price_vectors.HEADER
+    config_header = header if stem == "top_zero_price" else HEADER
+    config = Config(*read_words(stem + "_config.mem", config_header))
+    quotes = read_words(quotes_file, config_header)
+    results = read_words(name, header)
+    assert len(quotes) == len(results) > 0
+    for quote, expected in zip(quotes, results):
+        assert solve(Quote.from_word(quote), config, revision=3).word() == expected
+    assert summary_pricings((CASES / name).read_text().splitlines()) == sum((word >> 96) & 0xF for word in results)
+
+
+def test_random_set_changes_only_at_zero_prices():
+    old = read_words("top_random_results.mem")
+    new = read_words("top_random_rev3_results.mem", zero_price_vectors.HEADER)
+    changed = [(a & MASK32, b) for a, b in zip(old, new) if a != b]
+    assert [tag for tag, _ in changed] == [0x52000009, 0x52000019]
+    assert all(word == tag | RANGE << 100 for tag, word in changed)
+    pricings = sum((word >> 96) & 0xF for word in new)
+    assert pricings == sum((word >> 96) & 0xF for word in old) - 2
+
+
+def test_zero_price_set_mixes_zero_prices_into_priced_traffic():
+    header = zero_price_vectors.HEADER
+    assert Config(*read_words("top_zero_price_config.mem", header)) == Config()
+    quotes = [Quote.from_word(word) for word in read_words("top_zero_price_quotes.mem", header)]
+    results = read_words("top_zero_price_results.mem", header)
+    zeros = [quote for quote in quotes if quote.market == 0]
+    assert sum(quote.put for quote in zeros) >= 4 and sum(1 - quote.put for quote in zeros) >= 4
+    before = [solve(quote, Config(), revision=2) for quote in zeros]
+    assert all(constants(quote, Config(), 2) is not None for quote in zeros)
+    assert any(result.status == CONVERGED for result in before)
+    assert any(result.status != CONVERGED for result in before)
+    ones = [quote for quote in quotes if quote.market == 1]
+    assert len(ones) >= 2
+    assert all(solve(quote, Config(), revision=3).status != RANGE for quote in ones)
+    statuses = [(word >> 100) & 3 for word in results]
+    assert statuses.count(RANGE) == len(zeros) + 1
+    assert sum(status != RANGE for status in statuses) >= 20
+    assert quotes[0].market == 0 and len(quotes) <= 48
+    assert max(quote.steps for quote in quotes) <= 31
+
+
+def read_unit_vectors(name):
+    words = data_words(CASES / name)
+    assert words[0] == len(words) - 1
+    return words[1:]
+
+
+def test_constants_unit_vectors_of_revision_3():
+    old = read_unit_vectors("units_constants.mem")
+    new = read_unit_vectors("units_constants_rev3.mem")
+    assert new[:len(old)] == old
+    added = new[len(old):]
+    seen = {"zero in range before": 0, "one": 0, "one with M/K zero": 0}
+    for word in added:
+        quote = Quote.from_word(word >> 364)
+        config = Config(sigma_lo=(word >> 332) & MASK32, sigma_hi=(word >> 300) & MASK32)
+        assert zero_price_vectors.constants_word(quote, config, 3) == word
+        in_range = (word >> 299) & 1
+        if quote.market == 0:
+            assert in_range == 0
+            seen["zero in range before"] += constants(quote, config, 2) is not None
+        else:
+            assert quote.market == 1 and in_range == 1
+            assert zero_price_vectors.constants_word(quote, config, 2) == word
+            seen["one"] += 1
+            seen["one with M/K zero"] += (word >> 256) & MASK32 == 0
+    assert min(seen.values()) >= 5
