@@ -259,7 +259,7 @@ class Netlist:
         return found
 
 
-def trace_chains(failures, design, macros, level, ports, slice_lengths=None):
+def trace_chains(failures, design, macros, level, ports, slice_lengths=None, spare_prefix=None):
     """Follow each chain from scan_in[k] to scan_out[k]; return the flop count of each."""
     netlist = Netlist(design, macros)
     scan_outs = {"scan_out[%d]" % k for k in ports}
@@ -305,12 +305,36 @@ def trace_chains(failures, design, macros, level, ports, slice_lengths=None):
         level, ports[0], ports[-1], "; " + "; ".join(faults[:3]) if faults else ""))
     flops = {name for name, cell in design["components"].items() if cell["master"].startswith("SDFH")}
     plain = [name for name, cell in design["components"].items() if re.match(r"^(DFF|DHL|DLL)", cell["master"])]
+    if spare_prefix:
+        spares = [name for name in plain if name.startswith(spare_prefix)]
+        plain = [name for name in plain if not name.startswith(spare_prefix)]
+        check_spare_flops(failures, design, level, spares, spare_prefix)
     failures.check(not plain, "%s: every flop is a scan flop (%d are not)" % (level, len(plain)))
     missing = flops - on_chain
     failures.check(not missing, "%s: every scan flop is on a chain (%d are not%s)" % (
         level, len(missing), ", such as %s" % sorted(missing)[0] if missing else ""))
     slice_pins = {what for what in on_chain if isinstance(what, tuple)}
     return lengths, slice_pins
+
+
+# SPARE FLOPS
+# Spare flops stand on no chain and are counted apart. Each must have its
+# clock pin on a tie cell's output, so that it never toggles and the clock
+# tree does not reach it.
+def check_spare_flops(failures, design, level, spares, prefix):
+    masters = {name: cell["master"] for name, cell in design["components"].items()}
+    loose = []
+    for name in spares:
+        clock_net = None
+        for net, members in design["nets"].items():
+            if (name, "CLK") in members:
+                clock_net = net
+                break
+        drivers = [inst for inst, pin in design["nets"].get(clock_net, []) if masters.get(inst, "").startswith("TIELO")]
+        if not drivers:
+            loose.append(name)
+    failures.check(spares and not loose, "%s: %d spare flops (%s*) off the chains, clock pins tied low (%d not)%s" % (
+        level, len(spares), prefix, len(loose), ", such as %s" % sorted(loose)[0] if loose else ""))
 
 
 def check_balance(failures, level, lengths, text):
@@ -390,7 +414,7 @@ def check_slice(failures, design, macros, chain_design):
 
 
 # TOP
-def check_top(failures, design, macros, slice_lengths, south_order, chain_design):
+def check_top(failures, design, macros, slice_lengths, south_order, chain_design, spare_prefix=None):
     level = "ivs_engine"
     check_placed(failures, design, level)
     lx, ly, ux, uy = design["die"]
@@ -446,6 +470,14 @@ def check_top(failures, design, macros, slice_lengths, south_order, chain_design
     failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_BAND,
                    "%s: top region utilization %.1f%% (%.0f of %.0f um2), target %.0f%%" % (level, utilization, cell_area, free, UTILIZATION))
 
+    # Spares come after placement, so their area is added to the placed cells'.
+    if spare_prefix:
+        spare_area = sum(area(box_of(cell, macros)) for name, cell in standard_cells(chain_design, macros) if name.startswith(spare_prefix))
+        with_spares = 100.0 * (cell_area + spare_area) / free
+        failures.check(spare_area > 0 and abs(with_spares - UTILIZATION) <= UTILIZATION_BAND,
+                       "%s: top region utilization with spares %.1f%% (%.0f um2 of spares and ties), target %.0f%%" % (
+                           level, with_spares, spare_area, UTILIZATION))
+
     # PINS
     pins = design["pins"]
     missing = [name for name in south_order if name not in pins or pins[name]["xy"] is None]
@@ -469,7 +501,7 @@ def check_top(failures, design, macros, slice_lengths, south_order, chain_design
     # Every chain starts and ends at the top's ports. A slice chain counts with
     # its own length, and every core_clk chain of both levels must hold the
     # same count within one flop. The last chain holds the apb_clk flops.
-    lengths, slice_pins = trace_chains(failures, chain_design, macros, level, range(CHAINS), slice_lengths)
+    lengths, slice_pins = trace_chains(failures, chain_design, macros, level, range(CHAINS), slice_lengths, spare_prefix)
     failures.check(len(lengths) == CHAINS, "%s: %d chains traced" % (level, len(lengths)))
     slices = [name for name, cell in design["components"].items() if cell["master"] == "lattice_slice"]
     failures.check(len(slice_pins) == len(slices) * SLICE_CHAINS,
@@ -491,6 +523,7 @@ def main():
     parser.add_argument("--kit", type=Path, default=Path("build/kit"))
     parser.add_argument("--slice-lef", type=Path, default=Path("build/lattice_slice/views/lattice_slice.lef"))
     parser.add_argument("--south-pins", type=Path, default=Path("flow/ivs_engine/south_pins.txt"))
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of the top's spare cells, whose flops stand on no chain")
     args = parser.parse_args()
 
     failures = Failures()
@@ -511,7 +544,7 @@ def main():
             if unknown:
                 raise ValueError("%s uses masters without a LEF: %s" % (path, unknown[:5]))
         slice_lengths = check_slice(failures, slice_design, macros, slice_chains)
-        check_top(failures, top_design, macros, slice_lengths, south_order, top_chains)
+        check_top(failures, top_design, macros, slice_lengths, south_order, top_chains, args.spares)
     except (OSError, ValueError, KeyError, IndexError) as error:
         failures.check(False, "cannot be checked: %s: %s" % (type(error).__name__, error))
 
