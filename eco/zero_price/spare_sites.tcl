@@ -71,7 +71,7 @@ proc via_m2_boxes {via} {
     return $boxes
 }
 
-proc m2_blocked {block} {
+proc m2_metal {block} {
     set tech_m2 [[[ord::get_db] getTech] findLayer M2]
     set grid [$block findTrackGrid $tech_m2]
     set tracks [lsort -integer -unique [$grid getGridY]]

@@ -59,7 +59,7 @@ close $plan
 set micron [$block getDbUnitsPerMicron]
 set reach [expr {15 * $micron}]
 set rows [read_rows $block]
-set access [m2_blocked $block]
+set access [m2_metal $block]
 set kinds [lsort -decreasing -integer -index 3 [lmap kind $kinds {
     linsert $kind end [[$db findMaster [lindex $kind 1]] getWidth]
 }]]
@@ -129,7 +129,7 @@ for {set round 1} {1} {incr round} {
         $inst setPlacementStatus NONE
     }
     set rows [read_rows $block]
-    set access [m2_blocked $block]
+    set access [m2_metal $block]
     foreach name $moving {
         place_spare [$block findInst $name] {*}[dict get $spares $name] rows $access $reach [dict get $rejected $name]
     }
