@@ -583,6 +583,194 @@ between nets. Each bump lands on a 16 um square pad, which meets the three M9
 straps of its net under it. The M7 pitch keeps the runs along a slice's narrow
 M6 pins to 2.7 um at most.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare base is revision 2's routed top with 80 clusters of spare cells
+placed into it, so that a later change can be made in the metal and via
+masks alone. It is still revision 2 in function. The mix and the count are
+derived from revision 2's routed top by ``make spares-plan``.
+
+The top's own logic (without fill, taps, memories and slices) is 98,451 cells
+of 15,741.5 um2, and the spares take 1% of that area, 157.5 um2. A cluster
+holds one cell of each kind that a small control fix takes (a compare, a
+decode, an enable, a select) and one plain flop. The inverter, NAND2 and NOR2
+come twice, because nearly every fix needs them for polarity and for its last
+level. Each kind is the LVT drive that the top uses most, so the SLVT share
+does not grow. Four-input gates are kept, because a 32-bit zero test takes
+11 of them and of two-input gates against 31 two-input gates. The kit's only
+four-input NAND and NOR are the ``xp75`` drives, which the flow keeps out of
+synthesis and repair so that they never land on a timing path by choice.
+As spares they are placed on purpose, where a fix with slack to spare can use
+them. The top has no plain flop (all of its flops are scan flops), so the flop
+is the smallest plain one. XOR2 is taken over XNOR2 because the top uses more
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell (``_ASAP7_75t_L``)
+     - Per cluster
+     - Area (um2)
+     - Top's cells of the family
+   * - inverter
+     - ``INVx1``
+     - 2
+     - 0.0875
+     - INV 19,063
+   * - NAND2
+     - ``NAND2x1``
+     - 2
+     - 0.1750
+     - NAND2 1,333
+   * - NOR2
+     - ``NOR2x1``
+     - 2
+     - 0.1750
+     - NOR2 1,051
+   * - NAND4
+     - ``NAND4xp75``
+     - 1
+     - 0.2041
+     - none
+   * - NOR4
+     - ``NOR4xp75``
+     - 1
+     - 0.2041
+     - none
+   * - AOI21
+     - ``AOI21x1``
+     - 1
+     - 0.1166
+     - AOI21 682
+   * - OAI21
+     - ``OAI21x1``
+     - 1
+     - 0.1166
+     - OAI21 819
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - 0.1458
+     - AOI22 233
+   * - OAI22
+     - ``OAI22x1``
+     - 1
+     - 0.1458
+     - OAI22 2,065
+   * - XOR2
+     - ``XOR2x2``
+     - 1
+     - 0.1604
+     - XOR2 1,360, XNOR2 1,267
+   * - buffer
+     - ``BUFx4``
+     - 1
+     - 0.1021
+     - BUF 12,769
+   * - flop
+     - ``DFFHQNx1``
+     - 1
+     - 0.2916
+     - none
+   * - tie
+     - ``TIELOx1``
+     - 1
+     - 0.0437
+     -
+   * - cluster
+     -
+     - 16
+     - 1.9683
+     -
+
+With its tie a cluster takes 1.968 um2, so the budget gives 80 clusters,
+1,280 cells and 157.5 um2.
+
+The clusters sit in the top's logic region: the south band, the centre column
+below the context memories and the strip between them. The region leaves out
+the macros with their keep-outs, the slices, the channels and the west strip,
+so no cluster lies over them. 68 clusters stand on a square grid of 20 um,
+with the origin (4, 7 um) that needs the fewest clusters, and two more at the
+east end of the band bring every point of the region within 14 um of a
+cluster's site. The other 10 go to the control units in turn, each to the
+free point of a 10 um grid with the most of that unit's registers within
+10 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control unit
+     - Registers
+     - Middle (um)
+     - Clusters added
+   * - APB registers
+     - 293
+     - 13, 15
+     - 2
+   * - configuration synchronizer
+     - 385
+     - 19, 15
+     - 2
+   * - ingress
+     - 270
+     - 97, 19
+     - 2
+   * - constants
+     - 1,361
+     - 143, 43
+     - 1
+   * - scheduler
+     - 2,435
+     - 234, 206
+     - 1
+   * - secant
+     - 2,666
+     - 175, 41
+     - 1
+   * - egress
+     - 1,846
+     - 239, 91
+     - 1
+
+Each spare takes the free site nearest its cluster's site at which every pin
+on the tie has a free M2 via site, and the flop also a clear stretch of its own
+M2. Every other net keeps its wiring while the ties are routed (see below), so
+a pin under another net's wire could not be reached. Measured on the final
+layout, every point of the region has each gate kind within 13.7 to 15.9 um
+and a spare flop within 18.0 um, and the farthest spare stands 18.8 um from
+its cluster's site.
+
+Each cluster's TIELO drives every input of its spares, the flop's clock and
+data included, and every output is open. No kind needs a high input to be
+harmless, so no cluster has a TIEHI. A spare flop is on no scan chain, and its
+clock pin on the tie keeps it off the clock tree, so the tree and the 40
+chains are unchanged. Spares and ties are ``dont_touch``, so that no repair
+uses or removes them. They are named ``spare_cNN_KIND`` (``_1`` and ``_2``
+where a kind comes twice), the tie ``spare_cNN_tie`` and its net
+``spare_cNN_tielo``, so that reports and checks find them by the prefix.
+
+The spares add 157.5 um2, 0.66 points of the top region's 23,846 um2 of free
+area. On the placed design, where the floorplan check holds its target, that
+takes 63.3% to 64.0%.
+
+The spares go into the routed top as a stage of their own. Fill is removed,
+the spares are placed into free sites with every start cell locked, and only
+the tie nets are routed. The router would otherwise move the wires of
+neighbouring nets and clock trunks, so in a scratch design read from the DEF
+every other net is made special with its present shapes, the tie nets are
+routed with M4 as their top layer, and their wiring is spliced into the
+stage's DEF. Fill goes back last.
+
+A later change uses the spares without touching the base layers. Its logic is
+built over nets that already exist, mapped onto the spare kinds alone, and
+each gate is bound to the nearest free spare of its kind. The spares' inputs
+move from their tie to the patch nets and the changed flop's D pin to the
+patch output, while the gates that the patch bypasses stay in place. Only the
+nets whose pins changed are routed, by the same held-wire method, with M4 as
+their top layer, so that M5 and above keep every wire and via.
+
 Clocks
 ~~~~~~
 
