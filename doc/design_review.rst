@@ -7,8 +7,10 @@ plan. Each finding below came with a failing case, and the plan now carries
 the fix. A second reading of the plan gave the cases S1 to S5, a reading
 of the landed design the cases L1 to L3, a review of the clock-ordered
 scan chains and bank clocks the cases C1 to C6, a review of the plan of
-ECO 1 (revision 2) the cases E1 to E4, and a review of its change the cases
-E5 to E7. Every row names the test or run that covers it. No requirement was eased.
+ECO 1 (revision 2) the cases E1 to E4, a review of its change the cases
+E5 to E7, a review of the plan of ECO 2 (the spare base and revision 3) the
+cases E8 to E11, and a review of that change the cases E12 to E17. Every row
+names the test or run that covers it. No requirement was eased.
 
 First review
 ------------
@@ -457,3 +459,197 @@ a transfer, each reset alone in mid-traffic with an access in the first cycle
 after it, read-back, and the crossing of the four new bits with the bundle.
 The new 4-bit compare kept 776 ps of slack at SS in a trial mapping, and the
 hardware cost held too.
+
+ECO 2, spare cells and a metal-only change
+------------------------------------------
+
+Revision 3 retires a quote with a market price of zero as RANGE, and is made
+with spare cells that are first placed into revision 2's routed top. The plan
+of the spare base and of the metal-only change was reviewed by a reviewer
+given only the requirements, the plan and the released project. The ID
+change, the effect of the spare flops on equivalence and timing, the cell
+counts of a metal-only change and the utilization with spares (about 0.6
+points more) held. The four faults below were shown, and the plan carries
+each fix.
+
+Review of the plan
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E8
+     - ``in_range`` has a synchronous reset and loads only in the FINISH
+       cycle, and the kit has no enable flop, so its present D net already
+       computes reset, hold and load. A patch of the form D AND (M != 0)
+       clears the flop at the first edge after an M = 0 quote is taken,
+       while revision 3 holds the previous quote's value until that quote's
+       FINISH. No port shows the difference, so the bench passes, but
+       equivalence compares next states from free register states and
+       fails on ``in_range``.
+     - serious
+     - The patch is D' = D AND NOT(M = 0 AND FINISH), built on the existing
+       FINISH decode, so that the new term acts only in the load cycle. The
+       patched netlist is proved against revision 3's synthesis before any
+       wire is routed.
+     - the proof of the patched netlist before routing (``make eco2-patch``),
+       the project's equivalence proof of the final netlist
+       (``make eco2-equiv``), and sign-off's equiv and rtl items on
+       ``ivs_engine_eco2``
+   * - E9
+     - The router moves the wires of neighbouring nets and clock trunks.
+       Revision 2's ECO removed the wiring of 410 nets and sign-off counted
+       581 rerouted, so at least 139 nets that the ECO did not touch were
+       rewired. At that rate about 60 changed nets of revision 3 become
+       about 85, a moved segment on M5 to M7 breaks the held layers, and
+       removing a market-bit net's wiring also removes its upper-layer
+       segments. The spare stage's tie routing moves other nets the same
+       way, against its 1 ps slack budget.
+     - serious
+     - Both stages route with held wires. In a scratch session read from
+       the DEF, every unchanged net is made special with its present shapes,
+       only the changed nets are routed with M4 as their top layer, and
+       their wiring is spliced into the stage's DEF. A net that gains a
+       load keeps its wiring. The frozen items run on each stage's DEF
+       before the whole sign-off.
+     - sign-off's frozen item (layers and base_layers on
+       ``ivs_engine_eco2``) and the ``nets_rerouted`` goals of
+       ``ivs_engine_spares`` and ``ivs_engine_eco2``, and the mask check
+       (``make eco2-check-masks``)
+   * - E10
+     - Revision 2's bench fails on revision 3. The random quote set holds
+       two puts with M = 0 (tags 0x52000009 and 0x52000019) whose committed
+       results are CONVERGED after one pricing at 0.01. The ``random`` run
+       queues the set twice, the back-pressure run three times, and a reset
+       run loads it. In revision 3 each retires RANGE with no pricing, so
+       every one mismatches and the PRICINGS check comes up short.
+     - serious
+     - Every committed set that holds an M = 0 quote gets revision-3
+       results, written by the reference model under the revision-3 bound
+       into new files that revision 3's bench loads. Revision 2's files stay
+       as they are.
+     - the revision-3 bench on the RTL (``make eco2-bench``) and on the
+       final netlist (sign-off's bench on ``ivs_engine_eco2``), and the
+       model tests that regenerate every vector file of revisions 1 and 2
+       byte for byte (``make model-test``)
+   * - E11
+     - No quote can be taken in the first cycle after a core reset ends,
+       because ``quote_ready`` stays low until the configuration has
+       arrived. A test that offers an M = 0 quote only in that cycle
+       never sees it taken.
+     - minor
+     - The quote is offered from the first cycle after the reset ends and
+       held until ``quote_ready`` rises. It must be taken at the first
+       ``quote_ready`` and retire RANGE.
+     - the revision-3 bench's reset run (``make eco2-bench``)
+
+Review of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The RTL change, the specification of revision 3 and the plan of the spare
+base and the patch were reviewed in their turn by a reviewer who had no part
+in them. The reviewer worked cases through the RTL and the reference model
+and timed candidate patch points in revision 2's routed top with an own
+extraction (within about 5 ps of sign-off's). The six faults below were
+shown. None needs a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E12
+     - The plan puts the new term of ``in_range`` at its D pin. D is driven
+       by an AO32 whose worst path, from ``fields_q[40]`` through 17 AO and
+       OA stages, has +29.2 ps at SS. An inverter and an AOI21 in series
+       after it add about 29 ps with the spares beside the flop, and about
+       50 ps at the plan's reach of 15 um, so setup is lost. A spare buffer
+       cannot recover it.
+     - serious
+     - The patch acts on the AO32's load term rather than on D. The patch
+       script tries D and every input of the cell that drives it, keeps only
+       the candidates that a SAT sweep of the cone proves, and takes the one
+       with the fewest cells behind it: input A1, about 300 ps from its
+       register. The term stays A1 AND NOT(M = 0 AND FINISH), so E8 holds.
+     - the patch script's candidate table (``make eco2-patch``), the proof
+       before routing, and sign-off's slack on ``ivs_engine_eco2``
+   * - E13
+     - The D net of ``prdata[0]`` climbs through V4 to an M5 jog. A patch
+       at the D pin takes the pin off that net, and routing it again with
+       M4 on top removes the M5 segment and two V4 vias, so the held layers
+       and the mask check fail. The new path from ``apb_psel`` also leaves
+       hold at FF near the plan's 4 ps.
+     - serious
+     - The term goes on input B of the NAND2 that drives D, whose net stays
+       on M1 to M3, as D OR (psel AND index = 0) built from the existing read
+       select. Every net that gains or loses a pin is listed with its
+       layers before a patch point is chosen. Hold at D is +43.8 ps at FF in
+       the ECO's own extraction.
+     - sign-off's frozen layers on ``ivs_engine_eco2``, the mask check
+       (``make eco2-check-masks``) and sign-off's hold
+   * - E14
+     - Twelve of the 32 market-bit nets (bits 132, 139, 148, 151 to 153 and
+       158 on M5, bits 144, 150, 154, 157 and 159 on M5 and M6) gain a load.
+       A held net is not routed at all, and a net routed again with M4 on
+       top loses its M5 and M6 shapes. The plan gave no way to branch such
+       a net.
+     - serious
+     - Each such net is held whole. Its driver pin and its new load move to
+       a branch net, which is routed with the changed nets, and the branch's
+       wiring is then joined into the held net's record. Four other
+       attempts (a second pass with M6 on top, one pass with M4 on top,
+       blockages on M5 and M6, the upper wiring held as the net's own
+       special wiring) each lost or added shapes on M5 and M6.
+     - sign-off's frozen layers and ``nets_rerouted`` on
+       ``ivs_engine_eco2``, the router's check of the joined design
+       (``make eco2-check-drc``) and the mask check
+   * - E15
+     - The kit's only four-input NAND and NOR are ``xp25`` and ``xp75``
+       drives, and the flow keeps every ``xp`` cell out of synthesis and
+       repair, so revision 2's top has none. The top's own four-input gates
+       are AND4x1 (351) and OR4x1 (85).
+     - minor
+     - None. The NAND4 and NOR4 spares are kept as the plan lists them. The
+       flow bars ``xp`` cells so that synthesis and repair never choose a
+       weak drive on a timing path, and a spare is placed on purpose where
+       a fix has slack to spare. The zero test built from them has about
+       300 ps of slack, and their pins were reached by the tie routes and
+       the patch routes without a router violation.
+     - sign-off's DRC, LVS and slack on ``ivs_engine_spares`` and
+       ``ivs_engine_eco2``, and the router's checks of both stages
+   * - E16
+     - The database refuses to connect or disconnect a pin of a
+       ``dont_touch`` instance or net, and DEF carries no ``dont_touch``. A
+       stage that marks the spares before their supplies and ties are
+       connected leaves them unconnected, a database rebuilt from a spliced
+       DEF loses the mark, and an ECO cannot move a spare's input off its
+       tie.
+     - minor
+     - The spare stage marks spares and ties after connecting them and
+       marks them again by the ``spare_`` prefix after every DEF is read
+       back. The ECO clears the mark on the spares and ties it uses,
+       reconnects, and sets it again.
+     - the spare stage and the ECO (``make spares-layout``, ``make
+       eco2-layout``), sign-off's structure item (no unconnected supply)
+       on both configurations
+   * - E17
+     - The sign-off configurations did not hold what the plan holds.
+       ``ivs_engine_eco2`` held M5 to M9 but not the via layers V4 to V9,
+       which frozen names apart, so a changed V4 would pass.
+       ``ivs_engine_spares`` had no goals for added cells and rerouted
+       nets and no ``except`` for the spare flops.
+     - minor
+     - ``ivs_engine_eco2`` holds M5 to M9 and V4 to V9. ``ivs_engine_spares``
+       has the goals of 1,280 added cells and 80 rerouted nets and the
+       spare flops under ``except`` with their reason.
+     - sign-off's frozen and goals on both configurations
