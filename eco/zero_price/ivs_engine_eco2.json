@@ -73,7 +73,6 @@
       "+test=workload",
       "+test=backpressure",
       "+test=core_reset",
-      "+test=apb_reset",
       "+test=apb",
       "+test=limits",
       "+test=eight",
@@ -81,7 +80,8 @@
       "+test=iteration_limits",
       "+test=limit_changes",
       "+test=limit_refused",
-      "+test=limit_resets"
+      "+test=limit_resets",
+      "+test=zero_price"
     ]
   },
   "spec": "doc/specification.rst",
