@@ -14,8 +14,8 @@ SIGNOFF_CI          ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS_SLICE ?= 4
 FUNCTION_JOBS_TOP   ?= 8
 
-.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top signoff-function-eco
-signoff-function: signoff-lock signoff-function-slice signoff-function-top signoff-function-eco
+.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2
+signoff-function: signoff-lock signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2
 
 signoff-lock:
 	signoff lock
@@ -146,6 +146,50 @@ ci-eco-equiv: ci-eco-layout
 
 ci-eco-layout-checks: ci-eco-layout
 	$(call ci_part,eco-layout-checks,eco-check-withdrawn eco-check-floorplan eco-check-vt eco-check-south-pins eco-check-slack eco-check-drc eco-hold-count,eco-layout)
+
+# SPARE BASE AND REVISION 3
+# Revision 3's function checks follow revision 2's, and its benches run
+# beside revision 2's. The spare base is revision 2 in function, with revision
+# 2's design list and bench, which function-eco already runs. The spare stage
+# starts from revision 2's routed top, and the metal-only ECO from the spare
+# base once revision 3 is synthesized and its changed points are found.
+CI_PARTS += function-eco2 eco2-tests eco2-cones spares-layout spares-equiv spares-layout-checks \
+            eco2-layout eco2-equiv eco2-layout-checks eco2-masks
+
+signoff-function-eco2: eco2-sources
+	signoff run signoff/ivs_engine_eco2.toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_TOP) --out $(BUILD)/signoff/ci_ivs_engine_eco2
+
+ci-function-eco2: ci-function-eco
+	$(call ci_part,function-eco2,signoff-function-eco2)
+
+ci-eco2-tests: ci-fourstate
+	$(call ci_part,eco2-tests,eco2-units eco2-bench eco2-fourstate)
+
+ci-eco2-cones: ci-eco-cones
+	$(call ci_part,eco2-cones,eco2-cones,eco-cones)
+
+ci-spares-layout: ci-eco-layout
+	$(call ci_part,spares-layout,spares-layout,eco-layout)
+
+ci-spares-equiv: ci-spares-layout
+	$(call ci_part,spares-equiv,spares-equiv,spares-layout)
+
+ci-spares-layout-checks: ci-spares-layout
+	$(call ci_part,spares-layout-checks,spares-check-withdrawn spares-check-floorplan spares-check-vt spares-check-south-pins \
+	  spares-check-slack spares-check-drc spares-hold-count,spares-layout)
+
+ci-eco2-layout: ci-spares-layout ci-eco2-cones
+	$(call ci_part,eco2-layout,eco2-patch eco2-layout,spares-layout eco2-cones)
+
+ci-eco2-equiv: ci-eco2-layout
+	$(call ci_part,eco2-equiv,eco2-equiv,eco2-layout)
+
+ci-eco2-layout-checks: ci-eco2-layout
+	$(call ci_part,eco2-layout-checks,eco2-check-withdrawn eco2-check-floorplan eco2-check-vt eco2-check-south-pins \
+	  eco2-check-slack eco2-check-drc eco2-hold-count,eco2-layout)
+
+ci-eco2-masks: ci-eco2-layout
+	$(call ci_part,eco2-masks,eco2-check-masks,eco2-layout)
 
 # RUN AND SUMMARY
 .PHONY: test ci-parts ci-summary $(addprefix ci-,$(CI_PARTS))

@@ -178,22 +178,24 @@ early-top:
 	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Both levels and revision 2's top to GDS, then the whole sign-off of the
-# slice, the top and revision 2's top, one after the other (the tops read the
-# slice's run), then the project's own checks on the final stage of each.
-# Every check runs; the target fails if any did.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# Both levels and the three revision tops (revision 2, the spare base and
+# revision 3) to GDS, then the whole sign-off of the slice and of each top, one
+# after the other (the tops read the slice's run), then the project's own
+# checks on the final stage of each. Every check runs; the target fails if
+# any did. SIGNOFF_FLAGS=--release applies the release bars.
 PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins hold-count fourstate scan-shift flat-timing equiv
-ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate
+ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate spares-project-checks eco2-project-checks eco2-fourstate eco2-check-masks
+SIGNOFF_TOPS ?= $(TOP) ivs_engine_eco1 ivs_engine_spares ivs_engine_eco2
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory gds-slice gds-top eco-gds
+	$(MAKE) --no-print-directory gds-slice gds-top eco-gds spares-gds eco2-gds
 	@status=0; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/ivs_engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_TOPS); do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) -k --no-print-directory SLACK_STAGE=final SCAN_STAGE=final CHECK_STAGE=final \
 	  $(PROJECT_CHECKS) || status=1; \
 	$(MAKE) -k --no-print-directory $(ECO_PROJECT_CHECKS) || status=1; \
