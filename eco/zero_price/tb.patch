@@ -116,7 +116,7 @@
    // CORE-SIDE MONITOR
    always @(posedge core_clk) begin
      core_edges++;
-@@ -1998,6 +2031,254 @@
+@@ -1998,6 +2031,257 @@
      check_counters("limit_apb_reset");
    endtask
  
@@ -181,6 +181,7 @@
 +    int ones;
 +    int priced;
 +    int moves;
++    int reads;
 +    load_set(ZERO_PRICE);
 +    size = set_size[ZERO_PRICE];
 +    zeros = 0;
@@ -222,7 +223,7 @@
 +    apb_expect(QUOTES_IN, 2 * size, "mixed traffic, QUOTES_IN");
 +    apb_expect(RESULTS_OUT, 2 * size, "mixed traffic, RESULTS_OUT");
 +    apb_expect(PRICINGS, 2 * priced, "mixed traffic, PRICINGS of the priced quotes alone");
-+    $display("zero_price: %0d quotes twice, %0d with M = 0 (%0d calls, %0d puts), %0d taken beside priced quotes, PRICINGS %0d",
++    $display("zero_price: %0d quotes twice, %0d with M = 0 (%0d calls, %0d puts), %0d taken beside priced quotes, PRICINGS of %0d expected",
 +             size, zeros, calls, puts, zero_beside_priced, 2 * priced);
 +
 +    // M = 0 quotes alone, three copies of each, with PRICINGS polled while they pass
@@ -234,6 +235,7 @@
 +    offer_mode = 1;
 +    traffic_drained = 1'b0;
 +    moves = 0;
++    reads = 0;
 +    last_quotes_in = 2 * size;
 +    fork
 +      begin
@@ -242,6 +244,7 @@
 +      end
 +      while (!traffic_drained) begin
 +        apb_read(PRICINGS, data);
++        reads++;
 +        if (data != 2 * priced)
 +          fail($sformatf("PRICINGS %0d while M = 0 quotes alone pass, %0d before them", data, 2 * priced));
 +        apb_read(QUOTES_IN, quotes_in);
@@ -257,8 +260,8 @@
 +    apb_expect(RESULTS_OUT, 2 * size + 3 * zeros, "M = 0 alone, RESULTS_OUT");
 +    apb_expect(PRICINGS, 2 * priced, "M = 0 alone, PRICINGS");
 +    check_counters("zero_price traffic");
-+    $display("zero_price: %0d M = 0 quotes alone, QUOTES_IN moved %0d times while PRICINGS held %0d", 3 * zeros,
-+             moves, 2 * priced);
++    $display("zero_price: %0d M = 0 quotes alone, PRICINGS read %0d times, QUOTES_IN seen to move %0d times", 3 * zeros,
++             reads, moves);
 +  endtask
 +
 +  // The quote goes onto the port just after an edge and the core reset pin rises in the same cycle, so
@@ -294,8 +297,8 @@
 +    apb_expect(QUOTES_IN, 1, {what, ", QUOTES_IN"});
 +    apb_expect(RESULTS_OUT, 1, {what, ", RESULTS_OUT"});
 +    apb_expect(PRICINGS, 0, {what, ", PRICINGS"});
-+    $display("%s: M = 0 quote %h offered from the release, taken at the first quote_ready, %0d edges after it",
-+             what, tag, hold_ready_edge);
++    $display("%s: M = 0 quote %h offered from the release, first quote_ready %0d edges after it", what, tag,
++             hold_ready_edge);
 +  endtask
 +
 +  // A core reset in mid-traffic, then an M = 0 quote offered from the release.
@@ -371,7 +374,7 @@
    // MAIN
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -2022,8 +2303,13 @@
+@@ -2022,8 +2306,13 @@
        "workload": run_workload();
        "backpressure": run_backpressure();
        "core_reset": run_core_reset();
@@ -387,7 +390,7 @@
        "limits": run_limits();
        "eight": run_eight();
        "random": run_random();
-@@ -2043,6 +2329,7 @@
+@@ -2043,6 +2332,7 @@
          run_limit_core_reset();
          run_limit_apb_reset();
        end
