@@ -547,7 +547,8 @@ Review of the plan
      - The quote is offered from the first cycle after the reset ends and
        held until ``quote_ready`` rises. It must be taken at the first
        ``quote_ready`` and retire RANGE.
-     - the revision-3 bench's reset run (``make eco2-bench``)
+     - the sequences ``zero_core_reset`` and ``zero_both_resets`` of the
+       revision-3 bench's ``zero_price`` run (``make eco2-bench``)
 
 Review of the change
 ~~~~~~~~~~~~~~~~~~~~

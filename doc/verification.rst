@@ -557,6 +557,233 @@ patched RTL. Its patch (``eco/iteration_limit/fourstate.patch``) expects ID
 register is seen known and at its reset value. The run passed, with 2,564
 core and 239 APB edges judged and no error.
 
+Revision 3
+----------
+
+Revision 3 retires a quote whose market price is zero with status RANGE and
+reads ID 0x49565303 (see the interface, Quote ingress and Registers). Its
+test changes are patches in ``eco/zero_price`` beside the RTL patch, applied
+after revision 2's patches to copies under ``build/ivs_engine_eco2/src``
+(``mk/eco2.mk``). Release 1.1's and revision 2's benches and vector files
+stay as they are. ``make eco2-bench eco2-units eco2-fourstate``
+(``mk/eco2_bench.mk``) builds and runs the revision-3 benches on the
+revision-3 RTL.
+
+Top bench
+~~~~~~~~~
+
+The revision-3 bench (``eco/zero_price/tb.patch``) is revision 2's with the
+new ID and a new run, ``zero_price``. A committed quote set that holds a
+quote with M = 0 is loaded with its revision-3 results
+(``top_<set>_rev3_results.mem``, written by ``make eco2-vectors``). Of the
+committed sets only ``random`` holds such quotes, the two puts 0x52000009
+and 0x52000019, so the ``random``, ``backpressure`` and ``apb`` runs expect
+RANGE for them and one pricing less in PRICINGS for each copy taken. When the
+bench loads a set it checks the vector file against the specification: the
+result of an M = 0 quote must be the RANGE word (tag, status 3, every other
+field zero and the floored bit clear), and every other result must equal
+revision 2's word in ``top_<set>_results.mem``.
+
+The sign-off command's design check allows twelve runs, and a thirteenth
+failed it ("13 runs (at most 12)"). The ``apb_reset`` sequence therefore runs
+in the ``apb`` run, after the register checks and a reset of both domains,
+and its checks are unchanged. Every other run of revision 2 is kept as it
+was, with ID 0x49565303 wherever ID is read.
+
+The ``zero_price`` run uses the model's zero-price set (36 quotes: 6 calls
+and 5 puts with M = 0, four priced quotes with M = 1, one quote with M above
+16 K, default configuration). It runs three sequences in one simulation:
+
+.. list-table:: Sequences of the ``zero_price`` run
+   :header-rows: 1
+
+   * - Sequence
+     - What it checks
+   * - ``zero_traffic``
+     - ID at its reset value. The set twice, back to back and then with
+       random gaps and withdrawals, under random ``result_ready``. Every
+       result against the model, each M = 0 quote RANGE at its own tag with
+       zero fields and 0 iterations, the M = 1 quotes priced as in revision 2.
+       At least one M = 0 quote must be taken while priced quotes are in
+       flight. QUOTES_IN and RESULTS_OUT must count every quote and PRICINGS
+       the priced quotes alone (276). Then three copies of each M = 0 quote
+       alone, with PRICINGS read back to back while they pass: it must never
+       move from 276, while QUOTES_IN must be seen to move at least three
+       times.
+   * - ``zero_core_reset``
+     - A core reset in mid-traffic of the set. An M = 0 put goes onto the
+       port in the cycle in which ``core_rst_n`` rises and is held, with
+       stable data, until ``quote_ready`` rises. It must be taken at the
+       first ``quote_ready``, retire RANGE, and leave QUOTES_IN 1,
+       RESULTS_OUT 1 and PRICINGS 0 (design review, row E11).
+   * - ``zero_both_resets``
+     - Both domains reset, and the core released 40 APB cycles before the
+       APB domain, with an M = 0 call on the port from the core's release.
+       The core cannot fetch its configuration while the APB domain is in
+       reset, so ``quote_ready`` must stay low until ``apb_rst_n`` rises.
+       The first access after the APB reset reads ID. The held quote is then
+       judged as in ``zero_core_reset``, and a pass of the set follows with
+       its counters.
+
+In every run the monitor also requires ``quote_ready`` low for 12 edges
+after a core reset ends, as before.
+
+``make eco2-bench eco2-units eco2-fourstate`` passed on the revision-3 RTL
+at commit 27dd8a2. The 12 top runs took 16.2 s together:
+
+.. list-table:: ``make eco2-bench`` on the revision-3 RTL
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+   * - ``workload``
+     - pass, ``pricing_cycles`` 2181, ``feedback_cycles`` 45
+     - 2.5
+   * - ``backpressure``
+     - pass
+     - 3.4
+   * - ``core_reset``
+     - pass
+     - 1.0
+   * - ``apb`` (with the APB reset sequence)
+     - pass
+     - 1.0
+   * - ``limits``
+     - pass
+     - 3.0
+   * - ``eight``
+     - pass, ``feedback_cycles`` 48
+     - 0.7
+   * - ``random``
+     - pass
+     - 0.8
+   * - ``iteration_limits``, ``limit_changes``, ``limit_refused``,
+       ``limit_resets``
+     - pass
+     - 1.1, 1.2, 0.2, 0.6
+   * - ``zero_price``
+     - pass
+     - 0.7
+
+The ``zero_price`` run printed:
+
+.. code-block:: text
+
+   zero_price: 36 quotes twice, 11 with M = 0 (6 calls, 5 puts), 20 taken beside priced quotes, PRICINGS of 276 expected
+   zero_price: 33 M = 0 quotes alone, PRICINGS read 72 times, QUOTES_IN seen to move 16 times
+   zero_core_reset: M = 0 quote 5a400000 offered from the release, first quote_ready 30 edges after it
+   zero_both_resets: M = 0 quote 5a500003 offered from the release, first quote_ready 454 edges after it
+
+In ``zero_both_resets`` the APB domain was held for about 427 ``core_clk``
+cycles after the core's release, so ``quote_ready`` rose 27 cycles after the
+APB domain left reset.
+
+The new checks were seen to fail on revision 2's RTL. A scratch build of the
+revision-3 bench on revision 2's patched RTL (``build/ivs_engine_eco1/src``)
+failed the six runs below and passed the other six, whose quotes all have
+M > 0 and which read no ID.
+
+.. list-table:: Revision-3 bench on revision 2's RTL
+   :header-rows: 1
+
+   * - Run
+     - Errors
+     - First error, and the M = 0 errors behind it
+   * - ``backpressure``
+     - 7
+     - ``tag 52000009: result 00000001000000000028f5c352000009, expected
+       00000030000000000000000052000009`` (revision 2 prices the put and
+       reports CONVERGED after one pricing), then the other copies and
+       PRICINGS
+   * - ``random``
+     - 5
+     - the same for tag 52000009, then 52000019, the copies and PRICINGS
+   * - ``apb``
+     - 6
+     - ``reset value: register 000 reads 49565302, expected 49565303``, then
+       the two puts of the random set and ``apb_reset PRICINGS: register
+       01c reads 000000a7, expected 000000a5``
+   * - ``iteration_limits``, ``limit_resets``
+     - 2, 1
+     - ID 0x49565302 at reset and after the APB reset
+   * - ``zero_price``
+     - 153
+     - ID 0x49565302 at reset, then every M = 0 result (for example
+       ``tag 5a000007: result 000000220004f3a70028f5c35a000007``, OUTSIDE
+       after two pricings), ``PRICINGS of the priced quotes alone: register
+       01c reads 00000134, expected 00000114``, PRICINGS moving from 308 to
+       352 while the M = 0 quotes passed alone, the held quotes of both
+       reset sequences (``tag 5a400000``, ``tag 5a500003``, each CONVERGED
+       after one pricing, and PRICINGS 1 instead of 0), and ID 0x49565302
+       as the first access after the APB reset
+
+The bench prints its first 30 errors. The errors of the reset sequences
+were read from a second scratch build that prints them all.
+
+Unit benches and four-state simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-units`` builds every unit bench from the revision-3 RTL. The
+constants bench (``eco/zero_price/units.patch``) loads
+``units_constants_rev3.mem`` from ``make eco2-vectors``, which holds release
+1.1's 4,345 vectors and 85 more with M = 0 or M = 1. All passed: ``tb_exp2``
+9,863, ``tb_divider`` 7,995, ``tb_setup`` 2,995, ``tb_secant`` 10,085 and
+``tb_constants`` 4,429 (one vector is dropped by the reset in mid-sequence),
+none failed. On revision 2's ``ivs_constants`` the same bench failed 40 of
+them, each with ``in_range`` set for an M = 0 quote that revision 3 refuses.
+
+``make eco2-fourstate`` runs the four-state bench with ID 0x49565303
+(``eco/zero_price/fourstate.patch``). It passed, with 2,564 core and 239 APB
+edges judged and no error. On revision 2's RTL it failed with
+"register 000 reads 49565302, expected 49565303" after each of its three
+resets.
+
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ivs_engine_eco2.toml --only
+lock,design,bench,mutants,coverage -j 4`` on the revision-3 RTL and the
+12-run bench of commit 27dd8a2 gave SIGNOFF PARTIAL, with lock, design,
+bench, coverage and mutants passed and every other check listed as not run.
+It said nothing of netlists, because gate-level simulation was not in the
+run. A run on the bench of the commit before, which differed only in two
+printed lines, gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 3
+     - Bar
+   * - runs passed
+     - 12 of 12, 20.5 s of simulation
+     - under 40 s
+   * - ``bench_pricing_cycles``, ``bench_feedback_cycles``
+     - 2181, 45
+     - at most 2200, at most 64
+   * - lines covered
+     - 99.66 % (1,174 of 1,178)
+     - 90 %
+   * - branches covered
+     - 97.80 % (444 of 454)
+     - 90 %
+   * - ``mutants_percent``
+     - 90 (27 of 30, 2 proved equivalent)
+     - 85
+   * - ``control_mutants_percent``
+     - 80 (16 of 20, 1 proved equivalent, 2 set aside)
+     - 70
+
+The survivors are seven of those of revision 2, with the reasons given under
+Mutants above: ``ivs_config_sync.sv:92`` (launch stuck at 1),
+``ivs_divider_seq.sv:24``, ``ivs_fixed.sv:17``, ``ivs_divider_bank.sv:80``,
+``ivs_ingress.sv:66``, ``ivs_spine.sv:124`` and ``ivs_egress.sv:196``. The
+uncovered lines are the two of ``ivs_fixed`` at a right shift of zero and
+the unreachable default of the ingress state machine. The draw did not take
+the new ``market != '0`` term or bit 0 of the ID. The scratch run on
+revision 2's RTL stands for a mutant that drops both.
+
 What was not run
 ----------------
 
@@ -578,6 +805,9 @@ What was not run
   cycle of the core's reset asserting, where bit 1 may still read 1 (see
   the interface, APB). The ``core_reset`` run and the core-reset sequence of
   ``limit_resets`` read it 150 cycles after the reset falls.
+- The order of a RANGE result of revision 3 and a finished quote meeting at
+  the result queue is exercised by the mixed traffic of ``zero_price`` but
+  not checked.
 - For revision 2 we ran the benches, unit benches and four-state run above.
   The sign-off command's bench, coverage and mutants on the ECO's
   configuration, the scan shift and the floorplan check of the revision-2
