@@ -77,12 +77,18 @@ $$($(1)_HANDOFF_BASE)_$(4).lib $(if $(filter SS,$(3)),$$($(1)_HANDOFF_BASE).lef 
 	$$(call check_layout,$(2)/logs/handoff$(3).log,flow/$$(ECO_TOP)/handoff.tcl,$$($(1)_VIEW_VARIABLES) CORNER=$(3))
 endef
 
-# One session per mode and corner for the constraints.
+# One session per mode and corner for the constraints. The port delays refer
+# to the register whose clock arrival lies nearest the mean, and in the
+# revision tops two registers lie within a picosecond or two of it, so the
+# layout tool's timer and sign-off's can pick different ones (1.9 ps of setup
+# on revision 3). The written SDC therefore takes sign-off's pick, read from
+# sign-off's resolved constraints of the same mode and corner.
 define revision_handoff_mode
 $$($(1)_HANDOFF_BASE)_$(3)_$(4).sdc: $(2)/final.odb $$($(1)_HANDOFF_BASE)_$(4).spef flow/$$(ECO_TOP)/handoff_$(3).tcl flow/common/handoff_sdc.tcl \
-    $$$$(handoff_reads_$$(ECO_TOP))
+    $$$$(handoff_reads_$$(ECO_TOP)) scripts/pin_reference.py
 	$$($(1)_view_links)
 	$$(call check_layout,$(2)/logs/handoff_$(3)$(4).log,flow/$$(ECO_TOP)/handoff_$(3).tcl,$$($(1)_VIEW_VARIABLES) CORNER=$(4))
+	$$(PYTHON) scripts/pin_reference.py --signoff $$(SIGNOFF_DIR)/$(1)/timing/$(3)/$(4)/effective.sdc --sdc $$@ || (rm -f $$@; false)
 endef
 
 define revision_readback_session
