@@ -10,7 +10,7 @@ ECO2_TOP_RUNS    ?= workload backpressure core_reset apb limits eight random ite
 
 $(ECO2_BENCH_DIR)/top/sim: $(ECO2_SRC)/applied
 	@mkdir -p $(ECO2_BENCH_DIR)/top
-	$(VERILATOR) $(BENCH_FLAGS) --top-module ivs_engine_tb --Mdir $(ECO2_BENCH_DIR)/top/obj -o ../sim \
+	$(VERILATOR) $(REVISION_BENCH_FLAGS) --top-module ivs_engine_tb --Mdir $(ECO2_BENCH_DIR)/top/obj -o ../sim \
 	  $(ECO2_BENCH_FILES) > $(ECO2_BENCH_DIR)/top/build.log 2>&1 || (tail -n 30 $(ECO2_BENCH_DIR)/top/build.log; false)
 
 eco2-bench-build: $(ECO2_BENCH_DIR)/top/sim

@@ -12,10 +12,16 @@ ECO_TOP_RUNS    ?= workload backpressure core_reset apb_reset apb limits eight r
 eco-vectors:
 	$(PYTHON) -m model.limit_vectors $(MODEL_CASES)
 
+# The revision benches are compiled without C++ optimization. The generated
+# model of the patched top took about 25 minutes to compile optimized, the
+# longest part of CI, and takes under 2 minutes without, while its runs take
+# about a minute longer in all.
+REVISION_BENCH_FLAGS = $(BENCH_FLAGS) -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+
 # The copies have no rules of their own, so the simulator waits for the whole patched tree.
 $(ECO_BENCH_DIR)/top/sim: $(ECO_SRC)/applied
 	@mkdir -p $(ECO_BENCH_DIR)/top
-	$(VERILATOR) $(BENCH_FLAGS) --top-module ivs_engine_tb --Mdir $(ECO_BENCH_DIR)/top/obj -o ../sim \
+	$(VERILATOR) $(REVISION_BENCH_FLAGS) --top-module ivs_engine_tb --Mdir $(ECO_BENCH_DIR)/top/obj -o ../sim \
 	  $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/top/build.log 2>&1 || (tail -n 30 $(ECO_BENCH_DIR)/top/build.log; false)
 
 eco-bench-build: $(ECO_BENCH_DIR)/top/sim
