@@ -347,6 +347,56 @@ this file.
      - 0, deck clean (default draw)
      - 7,430, 15,722 and 15,741 (sign-off's cell area)
      - 77bef18, SIGNOFF PASS for all three, hand-off read-back 8 of 8 and 16 of 16, see 2026-12-23-release-1.2
+   * - spare stage on revision 2's final top, ``make spares-layout`` (80 clusters, ties routed with every other net held)
+     - ivs_engine_spares
+     - final (ECO)
+     - +19.5 (own extraction, SS)
+     - 0
+     - +2.7 (own extraction, FF)
+     -
+     - 0 (tie route and whole design)
+     - 1,280 cells added (157.5 um2), none moved; 80 nets routed
+     - c513ac8, see 2026-12-23-spare-base
+   * - sign-off of the spare base, work tree
+     - ivs_engine_spares
+     - sign-off
+     - +16.6 (sign-off, SS); flat +17.2
+     - 0
+     - +7.0 (FF); flat +5.0
+     -
+     - 0, deck clean (default draw)
+     - 15,899 (sign-off's cell area); 362.68 mW
+     - 5ed3094, all checks passed but record (no row yet)
+   * - sign-off of the spare base with ``--record``, work tree
+     - ivs_engine_spares
+     - sign-off
+     - +16.6 (sign-off, SS), 1.6 below revision 2 (port reference moved)
+     - 0
+     - +7.0 (FF)
+     -
+     - 0, deck clean (default draw)
+     - 15,899 (sign-off's cell area); 362.68 mW
+     - 03b9ab2, SIGNOFF PASS, rows of signoff.csv, hand-off read-back 12 of 12
+   * - revision 3 as a metal-only ECO on the spare base, ``make eco2-patch eco2-layout``
+     - ivs_engine_eco2
+     - final (ECO)
+     - +19.5 (own extraction, SS)
+     - 0
+     - +2.7 (own extraction, FF)
+     -
+     - 0 (whole joined design)
+     - no cell added, removed, resized or moved; 60 nets routed, M2 to M4 and V1 to V3 changed
+     - b7e01b1, see 2026-12-23-eco2-metal-only
+   * - sign-off of revision 3 with ``--record``, work tree
+     - ivs_engine_eco2
+     - sign-off
+     - +16.3 (sign-off, SS); flat +17.2
+     - 0
+     - +6.8 (FF); flat +4.6
+     -
+     - 0, deck clean (default draw)
+     - 15,899 (sign-off's cell area); 362.68 mW
+     - 27dd8a2, SIGNOFF PASS, rows of signoff.csv
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
