@@ -419,6 +419,85 @@ it, write a value of 3 to 12 with the other configuration registers and wait
 for STATUS bit 0 to clear. A write outside 3 to 12 returns ``apb_pslverr``
 and changes nothing.
 
+Spare base and revision 3
+-------------------------
+
+The spare base is revision 2 with 80 clusters of spare cells (1,280 cells,
+157.5 um2) placed into its routed top, and revision 3 is made from those
+spares by a change of M2 to M4 and V1 to V3 alone (:doc:`specification`,
+Spare cells). Revision 3 retires a quote whose market price is zero with
+status RANGE and no pricing, and reads ID 0x49565303 (:doc:`interface`,
+Market price of zero). A parent that sends M = 0 sees a RANGE result with
+the quote's tag in place of revision 2's CONVERGED result at the lower
+bracket end, and PRICINGS no longer counts such a quote. Everything else at
+the ports is revision 2's: outline, pins, pin order, slices, memories,
+clocks, grid, bumps and every port budget above.
+
+``make handoff`` writes the views of both under
+``build/handoff/ivs_engine_spares`` and ``build/handoff/ivs_engine_eco2``,
+beside the others, with the cell still named ``ivs_engine``. From this
+release on, the SDC of each revision top refers its port delays to the
+register that sign-off chose. Sign-off and the layout tool's timer each
+take the register whose clock arrival lies nearest the mean, and in these
+tops two registers lie within a picosecond or two of it, so the two timers
+picked different ones at every corner (1.9 ps of setup at SS on revision 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision 2
+     - Spare base
+     - Revision 3
+   * - ID
+     - 0x49565302
+     - 0x49565302
+     - 0x49565303
+   * - power at TT with the slices (estimate)
+     - 362.68 mW
+     - 362.68 mW
+     - 362.68 mW
+   * - standard-cell area of the top
+     - 15,741 um2
+     - 15,899 um2
+     - 15,899 um2
+   * - top's setup at SS and hold at FF in sign-off
+     - +18.2 ps and +7.1 ps
+     - +16.6 ps and +7.0 ps
+     - +16.3 ps and +6.8 ps
+   * - flat timing, functional setup (SS) and hold (FF)
+     - +17.2 ps and +5.2 ps
+     - +17.2 ps and +5.0 ps
+     - +17.2 ps and +4.6 ps
+   * - flat timing, shift setup (SS) and hold (FF)
+     - +556.6 ps and +5.2 ps
+     - +556.6 ps and +5.0 ps
+     - +556.6 ps and +4.6 ps
+   * - clock insertion at SS and port skew
+     - 392.5 ps and 32.2 ps
+     - 392.5 ps and 32.3 ps
+     - 392.5 ps and 32.3 ps
+   * - static drop of the top grid (estimate)
+     - 1.75%
+     - 1.755%
+     - 1.755%
+   * - hold-repair cells of the top
+     - 5,157
+     - 5,157
+     - 5,157
+
+Revision 3's figures come from its sign-off run of commit 27dd8a2 and the
+spare base's from its run of commit 03b9ab2, both in the work tree and
+not from a release run, with the project's flat timing and hold-cell count on
+the same layouts. The spare base's setup is 1.6 ps below revision 2's
+because sign-off refers its port delays to another register, not because a
+path became slower (``runs/2026-12-23-spare-base.rst``). Revision 3's views
+read back all 12 slacks within 0.001 ps of sign-off.
+The spare base's views read back all 12 slacks within 0.001 ps as well.
+
+Revision 2's ID and results are those of the spare base, which reads
+0x49565302. A parent that has to tell revision 3 from revision 2 reads ID.
+
 Regenerating the figures
 ------------------------
 
