@@ -64,12 +64,15 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 
 ## Status
 
-Release 1.3 is not made yet. Every part of it has landed and passed in the
-work tree: `ivs_engine_eco2` (revision 3) gave SIGNOFF PASS with its rows of
-`runs/signoff.csv`, and `ivs_engine_spares` (the spare base) gave SIGNOFF PASS with its rows too, though its setup misses the 1 ps budget, which is not one of its sign-off goals. Every project check
-passed on both tops, the mask check passed, and the hand-off views of both
-read back all 12 slacks within 0.001 ps. The release run of all five configurations from one
-clean checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
+Release 1.2 is the last signed-off release. Release 1.3 is not made yet,
+though every part of it has landed and passed in the work tree:
+`ivs_engine_eco2` (revision 3) gave SIGNOFF PASS with its rows of
+`runs/signoff.csv`, and `ivs_engine_spares` (the spare base) gave SIGNOFF
+PASS with its rows too, though its setup misses the 1 ps budget, which is
+not one of its sign-off goals. Every project check passed on both tops, the
+mask check passed, and the hand-off views of both read back all 12 slacks
+within 0.001 ps. The release run of all five configurations from one clean
+checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
 its 34 parts in 2,157 s in a clean clone of commit c8d1cdc, past the 30
 minutes aimed at, because the two revision benches each took about 25
 minutes to compile. They are now compiled without C++ optimization, and
