@@ -742,6 +742,12 @@ resets.
 Sign-off function checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The whole sign-off run of ``ivs_engine_eco2`` at commit 27dd8a2 ran the
+revision-3 bench on the RTL (16 items) and on the synthesized and final
+netlists (gate simulation, 24 items), and all passed. The spare base's whole
+run at commit 03b9ab2 ran revision 2's bench on its netlists in the same way.
+The figures below come from an earlier run of the function checks alone.
+
 ``signoff run signoff/ivs_engine_eco2.toml --only
 lock,design,bench,mutants,coverage -j 4`` on the revision-3 RTL and the
 12-run bench of commit 27dd8a2 gave SIGNOFF PARTIAL, with lock, design,
