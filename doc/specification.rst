@@ -886,7 +886,9 @@ Cells are counted at the first synthesis of the RTL at full size with
 The table is release 1.1's. Revision 2 adds twelve registers at the top
 (four ``core_clk`` and eight ``apb_clk``), 18,682 in all. The ECO takes only
 the cones of the changed registers from the synthesis of the patched RTL, so
-the table is not redone for it.
+the table is not redone for it. The spare base adds 1,280 spare cells and
+ties at the top, 80 of them plain flops on no chain, and revision 3 adds no
+cell and no register.
 
 The slice came out smaller than planned, because its lanes share one 32x32
 multiplier between the spot step and the terminal chains and its control is
