@@ -2,13 +2,14 @@
 # Spare clusters placed into revision 2's routed top, which stays revision 2
 # in function. The plan comes from the top's own cells and rows, the layout
 # stage places the clusters with every start cell locked and routes only
-# their tie nets, every other net keeping its wiring.
+# their tie nets, every other net keeping its wiring and the ties keeping out
+# of the clock wires' extraction context.
 SPARES_START     := $(ECO_DIR)/final.odb
 SPARES_START_DEF := $(ECO_DIR)/final.def
 SPARES_PLAN      := $(SPARES_DIR)/spare_plan.txt
 SPARES_PLAN_JSON := $(SPARES_DIR)/spare_plan.json
 SPARES_SCRIPTS   := eco/zero_price/spares.tcl eco/zero_price/spare_sites.tcl eco/zero_price/held_route.tcl eco/zero_price/splice_def.py \
-                    eco/iteration_limit/edit.tcl flow/ivs_engine/setup.tcl
+                    eco/zero_price/keep_clear.py eco/iteration_limit/edit.tcl flow/ivs_engine/setup.tcl
 # The router's choices follow the thread count, so the stage always runs on
 # the same number.
 SPARES_THREADS   := 8
@@ -34,7 +35,7 @@ spares-layout: $(SPARES_DIR)/final.odb
 $(SPARES_DIR)/final.odb: override THREADS := $(SPARES_THREADS)
 $(SPARES_DIR)/final.odb: $(SPARES_START) $(SPARES_PLAN) $(SPARES_SCRIPTS)
 	$(call check_layout,$(SPARES_DIR)/logs/spares.log,eco/zero_price/spares.tcl,$(SPARES_LAYOUT_VARIABLES))
-	@grep -h '^spares:\|^held_route:\|^splice_def:' $(SPARES_DIR)/logs/spares.log
+	@grep -h '^spares:\|^held_route:\|^splice_def:\|^keep_clear:' $(SPARES_DIR)/logs/spares.log
 	@cat $(SPARES_DIR)/reports/spares_timing.txt
 
 $(SPARES_DIR)/final.def: $(SPARES_DIR)/final.odb

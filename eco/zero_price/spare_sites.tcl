@@ -356,3 +356,66 @@ proc check_spares_legal {block spare_names start_cells} {
         }
     }
 }
+
+# CLOCK NET TOTALS
+# Each net's total capacitance in a SPEF file, by name.
+proc spef_totals {path} {
+    set names [dict create]
+    set totals [dict create]
+    set in [open $path]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\*D_NET (\S+) (\S+)} $line -> index total]} {
+            dict set totals [expr {[dict exists $names $index] ? [dict get $names $index] : $index}] $total
+        } elseif {[regexp {^(\*\d+) (\S+)$} $line -> index name]} {
+            dict set names $index $name
+        }
+    }
+    close $in
+    return $totals
+}
+
+# The nets of the final SPEF whose total differs from the start's, with the
+# final total.
+proc changed_totals {start final} {
+    set before [spef_totals $start]
+    set after [spef_totals $final]
+    if {[dict size $after] == 0 || [dict size $after] != [dict size $before]} {
+        error "spares: $final has [dict size $after] nets, $start [dict size $before]"
+    }
+    set changed [dict create]
+    dict for {name total} $after {
+        if {![dict exists $before $name]} {
+            error "spares: $name is not in $start"
+        }
+        if {$total != [dict get $before $name]} {
+            dict set changed $name $total
+        }
+    }
+    return $changed
+}
+
+# CLOCK TREE WEIGHTS
+# The registers below each clock net, through the clock buffers and gates.
+proc registers_below {net weights_name} {
+    upvar 1 $weights_name weights
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set next {}
+        foreach other [[$iterm getInst] getITerms] {
+            set out [$other getNet]
+            if {[$other isOutputSignal] && $out ne "NULL" && [$out getSigType] eq "CLOCK"} {
+                set next $out
+            }
+        }
+        if {$next ne ""} {
+            incr count [registers_below $next weights]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            incr count
+        }
+    }
+    dict set weights [$net getName] $count
+    return $count
+}

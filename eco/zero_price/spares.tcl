@@ -14,6 +14,13 @@ set db [ord::get_db]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/start.spef
 read_spef $build/start.spef
+set clock_names {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_names [$net getName]
+    }
+}
+write_spef -nets $clock_names $build/start_clock.spef
 with_output_to_variable slack {
     report_worst_slack -max -digits 2
     report_worst_slack -min -digits 2
@@ -108,6 +115,7 @@ save_stage spares_place
 # Only the tie nets are routed, up to M4, and every other net keeps its
 # wiring. Where a held wire still shuts a spare's pin in, the router stops:
 # that spare moves to its next reachable site and the route is tried again.
+# This route settles the placement; the ties are routed again below.
 set rejected [dict create]
 for {set round 1} {1} {incr round} {
     if {![catch {
@@ -138,6 +146,59 @@ for {set round 1} {1} {incr round} {
     set_dont_touch [get_nets spare_*]
     save_stage spares_place
 }
+# CLOCK NETS KEPT CLEAR
+# Sign-off refers the port delays to the register whose clock arrival lies
+# nearest the mean, and the registers crowd so close round the mean that a
+# few femtoseconds pick another one, with another late arrival. A tie wire
+# beside, over or under a clock wire changes that net's extracted capacitance
+# and so moves every arrival below it. The ties are therefore routed again,
+# out of the extraction context of the clock wires. A net that carries 5% or
+# more of its clock's registers is kept clear entirely; the others may be
+# crossed, and keep a window round each tie pin. The clock nets of both
+# routes are compared with revision 2's.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef -nets $clock_names $build/spares_clock_near.spef
+set near_changed [changed_totals $build/start_clock.spef $build/spares_clock_near.spef]
+puts "spares: [dict size $near_changed] clock nets changed by the ties routed without keep-out"
+set block [ord::get_db_block]
+set firm {}
+foreach root {core_clk apb_clk} {
+    set weights [dict create]
+    set total [registers_below [$block findNet $root] weights]
+    dict for {name count} $weights {
+        if {$count >= 0.05 * $total} {
+            lappend firm $name
+        }
+    }
+    puts "spares: $root reaches $total registers"
+}
+set loose {}
+foreach name $clock_names {
+    if {$name ni $firm} {
+        lappend loose $name
+    }
+}
+puts "spares: [llength $firm] clock nets kept clear, [llength $loose] kept apart"
+held_route $build/spares_place.def $tie_nets $build/spares_route.def -top_layer M4 \
+    -drc $build/reports/spares_drc.rpt -keep_clear $firm -keep_apart $loose
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef -nets $clock_names $build/spares_clock.spef
+set changed [changed_totals $build/start_clock.spef $build/spares_clock.spef]
+puts "spares: [dict size $changed] clock nets changed by the ties kept clear"
+
+# CLOCK NET REPORT
+# Every clock net that either route changed, in pF as extracted.
+set start_totals [spef_totals $build/start_clock.spef]
+set near_totals [spef_totals $build/spares_clock_near.spef]
+set final_totals [spef_totals $build/spares_clock.spef]
+set clock_report [open $build/reports/spares_clock.txt w]
+puts $clock_report [format "%-32s %-6s %12s %12s %12s" clock_net kept revision_2 no_keep_out final]
+foreach name [lsort -unique [concat [dict keys $near_changed] [dict keys $changed]]] {
+    puts $clock_report [format "%-32s %-6s %12s %12s %12s" $name [expr {$name in $firm ? "clear" : "apart"}] \
+        [dict get $start_totals $name] [dict get $near_totals $name] [dict get $final_totals $name]]
+}
+close $clock_report
+
 read_constraints
 set block [ord::get_db_block]
 set_dont_touch [get_cells spare_*]
