@@ -489,9 +489,12 @@ picked different ones at every corner (1.9 ps of setup at SS on revision 3).
 Revision 3's figures come from its sign-off run of commit 27dd8a2 and the
 spare base's from its run of commit 03b9ab2, both in the work tree and
 not from a release run, with the project's flat timing and hold-cell count on
-the same layouts. The spare base's setup is 1.6 ps below revision 2's
-because sign-off refers its port delays to another register, not because a
-path became slower (``runs/2026-12-23-spare-base.rst``). Revision 3's views
+the same layouts. These runs were made on the first tie route of the
+spare stage, whose setup was 1.6 ps below revision 2's because sign-off
+referred its port delays to another register, not because a path became
+slower. The stage now keeps the ties off the main clock wires, and sign-off's
+slack item gives the spare base +18.156 ps and +7.054 ps
+(``runs/2026-12-23-spare-base.rst``). Revision 3's views
 read back all 12 slacks within 0.001 ps of sign-off.
 The spare base's views read back all 12 slacks within 0.001 ps as well.
 

@@ -761,7 +761,11 @@ the tie nets are routed. The router would otherwise move the wires of
 neighbouring nets and clock trunks, so in a scratch design read from the DEF
 every other net is made special with its present shapes, the tie nets are
 routed with M4 as their top layer, and their wiring is spliced into the
-stage's DEF. Fill goes back last.
+stage's DEF. The ties are also kept off the tracks beside the 48 clock nets
+that each carry 5% or more of a clock's registers, because their coupling
+to the clock tree moved the mean clock arrival, and with it the register to
+which sign-off refers the port delays, by 1.6 ps of setup. Fill goes back
+last.
 
 A later change uses the spares without touching the base layers. Its logic is
 built over nets that already exist, mapped onto the spare kinds alone, and

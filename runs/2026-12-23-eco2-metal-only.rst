@@ -276,6 +276,17 @@ now takes sign-off's pick from sign-off's resolved constraints of the same
 mode and corner (``scripts/pin_reference.py``), and the 12 slacks then read
 back within 0.001 ps.
 
+On the spare base of attempt 3
+------------------------------
+
+The spare stage then changed its tie wiring (attempt 3 in the spare base's
+record), and the ECO was run again on the new base with the same scripts:
+the same 15 spares and 60 nets, the router clean, sign-off's frozen item 18
+of 18, the mask check passing with the same six layers, and sign-off's slack
+item setup +16.350 ps and hold +7.079 ps against the new base's +18.156 and
++7.054 ps, within 3 ps. The whole sign-off run, the project's checks and
+the hand-off were not repeated on it.
+
 What failed or went unchecked
 -----------------------------
 

@@ -172,15 +172,67 @@ was killed by the kernel for lack of memory after its equiv check. The
 hand-off views of the spare base read back all 12 slacks within 0.001 ps of
 this run.
 
+Further attempts: ties kept out of the clock wires' context
+-----------------------------------------------------------
+
+Placing the spares without their tie wiring changes no net's extraction, so
+the tie wires are the whole cause. The later attempts route the ties again,
+after the first route has settled the placement, with obstructions from
+``keep_clear.py`` on the track lines beside clock wires. Where the router
+cannot close, the keep-out is cut locally and the route repeated (7 rounds in
+the final stage). Each attempt was judged by sign-off's slack item on its
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Tie route
+     - Clock nets changed (sign-off's extraction)
+     - Mean core_clk arrival shift at SS
+     - Setup and hold at sign-off
+   * - 1 (commit c513ac8)
+     - M2 to M4, every other net held
+     - 312, 4.68 fF in all
+     - 0.035 ps
+     - +16.556 and +6.997 ps
+   * - 2
+     - as 1, kept off the tracks beside every clock net alike
+     - 295, 1.78 fF
+     - 0.0079 ps
+     - +16.487 and +7.036 ps
+   * - 3 (commit 09a0b28)
+     - the 48 clock nets that each carry 5% or more of their clock's
+       registers kept clear entirely, the other 1,639 crossed where needed
+     - 308, 1.77 fF
+     - 0.0026 ps
+     - +18.156 and +7.054 ps
+
+In attempt 2 the remaining shift of the mean came mostly from the upper
+core clock tree, whose nets drive 3,000 to 18,000 registers each. Protecting
+those nets keeps the core clock's reference at SS on revision 2's register
+(``u_feedback.retire_price[0]``), and setup is within 0.03 ps of revision 2's
+in every mode and corner where the reference stays, and within 0.15 ps
+everywhere. No clock net could be left untouched: 1,711 of the 3,040 tied
+pins have clock metal within 0.5 um, and 22 of the 48 protected nets still
+change by up to 0.025 fF. The reference holds only because the mean stays
+within about 0.005 ps of revision 2's, so any later change near the clock
+tree can move it again. Attempt 3's placement is attempt 1's line for line,
+67 of the 80 ties take new wiring, every other net keeps revision 2's pins
+and wiring, the router's checks are clean, and three runs gave the same DEF.
+Its layout session takes about 6 minutes against 44 s.
+
+The whole sign-off runs above, the rows of ``runs/signoff.csv`` and the
+project's checks were made on attempt 1's layout. On attempt 2's, only
+sign-off's frozen and slack items and revision 3's ECO with its frozen
+check and mask check were run. The next whole runs with ``--record`` must
+replace the rows, since the setup figure moved by more than the record's
+2%.
+
 What failed or went unchecked
 -----------------------------
 
-- Setup at sign-off is 1.63 ps below revision 2's, against a budget of 1 ps.
-  The cause is the choice of the port-delay reference described above, not
-  the layout's delays.
-  This is the first attempt. Further attempts that keep every clock net's
-  parasitics as they were (tie wires kept off the clock nets' tracks) were
-  started but not finished for this record, so the miss stands in
-  ``signoff/pending``.
+- Attempt 1 missed the setup budget by 0.63 ps. Attempt 2 meets it, but its
+  whole sign-off run, project checks and hand-off were not made.
 - The stock-class DRC markers and the windows that sign-off's draw left out
   were not looked at.

@@ -34,8 +34,8 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, revision 3's `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | revision 3's `workload`, `eight` |
 | core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF) | slice sign-off (1.2 release run) |
-| core_clk, spare base | 937 ps, and within 1 ps of revision 2's +18.2 and +7.1 ps | setup +16.6 ps (SS), 1.6 ps down: **missed**, see Status; hold +7.0 ps (FF) | sign-off of `ivs_engine_spares` |
-| core_clk, revision 3 | 937 ps, and within 3 ps of the spare base | setup +16.3 ps (SS), hold +6.8 ps (FF); shift setup +591.4 ps | sign-off of `ivs_engine_eco2` |
+| core_clk, spare base | 937 ps, and within 1 ps of revision 2's +18.2 and +7.1 ps | setup +18.156 ps (SS), hold +7.054 ps (FF) with the ties kept off the clock wires (commit 09a0b28); +16.6 and +7.0 ps in the whole run of the first tie route | sign-off slack item; sign-off of `ivs_engine_spares` |
+| core_clk, revision 3 | 937 ps, and within 3 ps of the spare base | setup +16.35 ps (SS), hold +7.08 ps (FF) on the spare base of commit 09a0b28; +16.3 and +6.8 ps, shift setup +591.4 ps in the whole run on the first | sign-off slack item; sign-off of `ivs_engine_eco2` |
 | core_clk flat across both levels, revision 3 | 937 ps | func setup +17.2 ps (SS), hold +4.6 ps (FF); shift setup +556.6 ps, hold +4.6 ps | `make eco2-flat-timing` |
 | static IR drop in a slice / top grid (estimate) | at most 1.0% / 2.0% | 0.52% / 1.755% on the worse rail | slice sign-off, `ivs_engine_eco2` sign-off |
 | power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top | 82.6 mW per slice, 362.68 mW top with the slices (spare base and revision 3) | sign-off power and goals |
@@ -65,28 +65,32 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 ## Status
 
 Release 1.2 is the last signed-off release. Release 1.3 is not made yet,
-though every part of it has landed and passed in the work tree:
-`ivs_engine_eco2` (revision 3) gave SIGNOFF PASS with its rows of
-`runs/signoff.csv`, and `ivs_engine_spares` (the spare base) gave SIGNOFF
-PASS with its rows too, though its setup misses the 1 ps budget, which is
-not one of its sign-off goals. Every project check passed on both tops, the
-mask check passed, and the hand-off views of both read back all 12 slacks
-within 0.001 ps. The release run of all five configurations from one clean
-checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
+though every part of it has landed. `ivs_engine_eco2` (revision 3) and
+`ivs_engine_spares` (the spare base) each gave SIGNOFF PASS in a whole run
+with `--record`, every project check passed on both tops, the mask check
+passed, and the hand-off views of both read back all 12 slacks within
+0.001 ps. Those runs were made on the first tie route of the spare stage,
+whose setup was 1.6 ps below revision 2's. The stage was then changed to
+keep the ties off the main clock wires (commit 09a0b28), which brings setup
+to +18.156 ps, within the 1 ps budget. On that layout only sign-off's frozen
+and slack items and revision 3's ECO, frozen check and mask check were run,
+so the rows of `runs/signoff.csv` for both configurations must be written
+again by whole runs. The release run of all five configurations from one
+clean checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
 its 34 parts in 2,157 s in a clean clone of commit c8d1cdc, past the 30
 minutes aimed at, because the two revision benches each took about 25
-minutes to compile. They are now compiled without C++ optimization, and
-revision 3's bench builds and runs in 170 s. `signoff lock` passes.
+minutes to compile. With them compiled without C++ optimization it passed
+in 1,693 s in a clean clone of commit 62b68e3. The spare stage of commit
+09a0b28 takes about 6 minutes where it took 1. `signoff lock` passes and
+`signoff/pending` is empty.
 
 Open:
 
-- The spare base's setup at sign-off is +16.556 ps against revision 2's
-  +18.182 ps, over the 1 ps allowed (`signoff/pending`). The layout's own
-  delays moved by +0.12 ps. The tie wires' coupling changed the clock
-  arrivals' mean, so sign-off refers the port delays to another register
-  (`runs/2026-12-23-spare-base.rst`).
-  Attempts that keep every clock net's parasitics as they were were not
-  finished, so the three attempts that the target asks for were not made.
+- Whole sign-off runs, project checks and hand-off of the spare base and
+  revision 3 on the spare stage of commit 09a0b28 (see above). The port
+  delays refer to the register whose clock arrival lies nearest the mean,
+  and small changes of clock wiring can move that choice by a picosecond or
+  two (`runs/2026-12-23-spare-base.rst`).
 - The slices carry no spares. A metal-only fix inside a slice needs a new
   slice base.
 - Sign-off's DRC checks a fifth of the windows in each run. Revision 3 and
