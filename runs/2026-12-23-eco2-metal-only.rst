@@ -284,8 +284,10 @@ record), and the ECO was run again on the new base with the same scripts:
 the same 15 spares and 60 nets, the router clean, sign-off's frozen item 18
 of 18, the mask check passing with the same six layers, and sign-off's slack
 item setup +16.350 ps and hold +7.079 ps against the new base's +18.156 and
-+7.054 ps, within 3 ps. The whole sign-off run, the project's checks and
-the hand-off were not repeated on it.
++7.054 ps, within 3 ps. On both new layouts the project's layout checks
+(floorplan and chains, SLVT, withdrawn shape, south pins, hold cells, router
+DRC, slack) and equivalence proofs passed again. The whole sign-off runs,
+scan shift, flat timing and the hand-off were not repeated on them.
 
 What failed or went unchecked
 -----------------------------

@@ -224,8 +224,9 @@ Its layout session takes about 6 minutes against 44 s.
 
 The whole sign-off runs above, the rows of ``runs/signoff.csv`` and the
 project's checks were made on attempt 1's layout. On attempt 2's, only
-sign-off's frozen and slack items and revision 3's ECO with its frozen
-check and mask check were run. The next whole runs with ``--record`` must
+sign-off's frozen and slack items, the project's layout checks and
+equivalence proof, and revision 3's ECO with its frozen check, mask check,
+layout checks and proof were run. The next whole runs with ``--record`` must
 replace the rows, since the setup figure moved by more than the record's
 2%.
 

@@ -72,9 +72,10 @@ passed, and the hand-off views of both read back all 12 slacks within
 0.001 ps. Those runs were made on the first tie route of the spare stage,
 whose setup was 1.6 ps below revision 2's. The stage was then changed to
 keep the ties off the main clock wires (commit 09a0b28), which brings setup
-to +18.156 ps, within the 1 ps budget. On that layout only sign-off's frozen
-and slack items and revision 3's ECO, frozen check and mask check were run,
-so the rows of `runs/signoff.csv` for both configurations must be written
+to +18.156 ps, within the 1 ps budget. On that layout and revision 3's ECO
+on it, sign-off's frozen and slack items, the mask check, the project's
+layout checks and the equivalence proofs were run and passed, but not the
+whole sign-off, scan shift, flat timing or hand-off, so the rows of `runs/signoff.csv` for both configurations must be written
 again by whole runs. The release run of all five configurations from one
 clean checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
 its 34 parts in 2,157 s in a clean clone of commit c8d1cdc, past the 30
