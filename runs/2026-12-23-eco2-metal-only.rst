@@ -222,9 +222,38 @@ signoff/ivs_engine_eco2.toml -j 12 --record``, which wrote its rows of
 Both slacks lie within the 3 ps that revision 3 may lose against the spare
 base. The ``in_range`` endpoint lost 7.7 ps on a path that the patch does
 not touch (``fields_q[40]`` through ``rebuffer282`` and ``_106535_``), in its
-first two stages, most likely by coupling to the new branch wiring beside
-the flop row. That was not confirmed. Binding the nibble gates to shorter
-branches might win it back, which was not tried.
+first two stages. The cause is coupling to the rerouted market nets (see
+below).
+
+Coupling on the in_range path
+-----------------------------
+
+On the spare base of attempt 3 the loss reads 7.4 ps in the ECO's own
+extraction (+28.9 to +21.5 ps). The path was timed with the stage's own
+setup on both databases with their own SPEF files (the spare base's
+``metal_base.spef`` and revision 3's ``eco2.spef``), and the two nets whose
+delay grew were compared with ``scripts/spef_coupling.py``::
+
+   net282: total 11.454 -> 12.743 fF
+      _009888_                            0.000 ->    1.075 fF
+      _009890_                            0.000 ->    0.472 fF
+      _009889_                            0.000 ->    0.465 fF
+   _032260_: total 4.474 -> 4.945 fF
+      net294                              0.000 ->    0.412 fF
+      _009904_                            0.000 ->    0.285 fF
+
+``net282`` is ``fields_q[40]`` after ``rebuffer282``, and ``_032260_`` its
+inverted copy at ``_106535_``. Neither gained a pin. ``_009888_`` to
+``_009890_`` are the market bits ``fields_q[133]`` to ``fields_q[135]``,
+which had no wiring above M4 and were routed again whole, and their new
+wires now run beside ``net282``. The two nets gain 1.29 and 0.47 fF, which
+slows ``rebuffer282`` by 2.3 ps, its wire by 0.6 ps and ``_106535_``
+(fanout 7) by 4.6 ps, and the larger slew adds 1.0 ps in ``_107004_``. Every
+later stage is unchanged within 0.05 ps. The arrival grows by 8.6 ps and
+the capture clock comes 1.1 ps later, so the slack falls by 7.4 ps. Routing those market nets with a spacing rule
+against their neighbours, or keeping their old wiring and adding a branch as
+for the twelve nets above M4, would avoid it. Neither was tried, since the
+endpoint keeps +21.5 ps and is not the worst path.
 
 Checks
 ------
@@ -299,7 +328,5 @@ What failed or went unchecked
 - The clock tree report of the stage stops on the spare flops, whose clock
   pins are tied low (see ``tools/README.rst``), so the ECO has no clock
   report of its own. Sign-off's clock and frozen clock-tree items passed.
-- The 7.7 ps that the ``in_range`` endpoint lost was not traced to its
-  cause.
 - The release run of all five configurations from one clean checkout was
   not made with this record.

@@ -101,8 +101,9 @@ Open:
 - Seven top mutants survive on the revision-3 RTL, those of revision 2
   (`doc/verification.rst`). The draw did not take the new `market != '0`
   term or ID bit 0.
-- The `in_range` endpoint lost 7.7 ps in revision 3 on a path that the patch
-  does not touch, most likely by coupling to the new wires. Not traced.
+- The `in_range` endpoint lost 7.4 ps in revision 3 on a path that the
+  patch does not touch, by coupling to three market nets that were routed
+  again beside it (`runs/2026-12-23-eco2-metal-only.rst`). It keeps +21.5 ps.
 - A limit or tolerance write may meet a quote's test in a window in which
   either value is allowed (`doc/interface.rst`, Requests that meet).
 
