@@ -36,14 +36,14 @@ ivs_engine_eco2,core_area_um2,105078
 ivs_engine_eco2,die_area_um2,108072
 ivs_engine_eco2,excepted_endpoints,1076
 ivs_engine_eco2,exceptions,10
-ivs_engine_eco2,hold_slack_ns,0.006792
+ivs_engine_eco2,hold_slack_ns,0.007079
 ivs_engine_eco2,max_delays_ns,0.937
 ivs_engine_eco2,period_ns,0.937
-ivs_engine_eco2,power_mw,362.681
-ivs_engine_eco2,setup_slack_ns,0.016343
+ivs_engine_eco2,power_mw,362.68
+ivs_engine_eco2,setup_slack_ns,0.01635
 ivs_engine_eco2,synth_cells,84788
 ivs_engine_eco2,timed_endpoints,77918
-ivs_engine_eco2,wire_length_um,770121
+ivs_engine_eco2,wire_length_um,770252
 ivs_engine_spares,bench_feedback_cycles,45
 ivs_engine_spares,bench_pricing_cycles,2181
 ivs_engine_spares,cell_area_um2,15898.9
@@ -51,14 +51,14 @@ ivs_engine_spares,core_area_um2,105078
 ivs_engine_spares,die_area_um2,108072
 ivs_engine_spares,excepted_endpoints,1076
 ivs_engine_spares,exceptions,10
-ivs_engine_spares,hold_slack_ns,0.006997
+ivs_engine_spares,hold_slack_ns,0.007054
 ivs_engine_spares,max_delays_ns,0.937
 ivs_engine_spares,period_ns,0.937
 ivs_engine_spares,power_mw,362.678
-ivs_engine_spares,setup_slack_ns,0.016556
+ivs_engine_spares,setup_slack_ns,0.018156
 ivs_engine_spares,synth_cells,85168
 ivs_engine_spares,timed_endpoints,77918
-ivs_engine_spares,wire_length_um,768921
+ivs_engine_spares,wire_length_um,769044
 lattice_slice,bench_pricing_cycles,2181
 lattice_slice,cell_area_um2,7430.14
 lattice_slice,core_area_um2,17396.9
