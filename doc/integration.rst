@@ -463,20 +463,20 @@ picked different ones at every corner (1.9 ps of setup at SS on revision 3).
      - 15,899 um2
    * - top's setup at SS and hold at FF in sign-off
      - +18.2 ps and +7.1 ps
-     - +16.6 ps and +7.0 ps
-     - +16.3 ps and +6.8 ps
+     - +18.2 ps and +7.1 ps
+     - +16.4 ps and +7.1 ps
    * - flat timing, functional setup (SS) and hold (FF)
      - +17.2 ps and +5.2 ps
-     - +17.2 ps and +5.0 ps
-     - +17.2 ps and +4.6 ps
+     - +17.2 ps and +5.2 ps
+     - +17.2 ps and +5.1 ps
    * - flat timing, shift setup (SS) and hold (FF)
      - +556.6 ps and +5.2 ps
-     - +556.6 ps and +5.0 ps
-     - +556.6 ps and +4.6 ps
+     - +556.5 ps and +5.2 ps
+     - +556.5 ps and +5.1 ps
    * - clock insertion at SS and port skew
      - 392.5 ps and 32.2 ps
-     - 392.5 ps and 32.3 ps
-     - 392.5 ps and 32.3 ps
+     - 392.5 ps and 32.2 ps
+     - 392.5 ps and 32.2 ps
    * - static drop of the top grid (estimate)
      - 1.75%
      - 1.755%
@@ -486,17 +486,10 @@ picked different ones at every corner (1.9 ps of setup at SS on revision 3).
      - 5,157
      - 5,157
 
-Revision 3's figures come from its sign-off run of commit 27dd8a2 and the
-spare base's from its run of commit 03b9ab2, both in the work tree and
-not from a release run, with the project's flat timing and hold-cell count on
-the same layouts. These runs were made on the first tie route of the
-spare stage, whose setup was 1.6 ps below revision 2's because sign-off
-referred its port delays to another register, not because a path became
-slower. The stage now keeps the ties off the main clock wires, and sign-off's
-slack item gives the spare base +18.156 ps and +7.054 ps
-(``runs/2026-12-23-spare-base.rst``). Revision 3's views
-read back all 12 slacks within 0.001 ps of sign-off.
-The spare base's views read back all 12 slacks within 0.001 ps as well.
+Every figure of the table comes from the release run of 1.3 (commit
+6eb024f, ``runs/2026-12-23-release-1.3.rst``), with the project's flat
+timing and hold-cell count on the same layouts. The views of the spare base, revision 3 and revision 2 read back all 12
+slacks of each within 0.001 ps of sign-off in the same build.
 
 Revision 2's ID and results are those of the spare base, which reads
 0x49565302. A parent that has to tell revision 3 from revision 2 reads ID.

@@ -316,7 +316,9 @@ item setup +16.350 ps and hold +7.079 ps against the new base's +18.156 and
 +7.054 ps, within 3 ps. On both new layouts the project's layout checks
 (floorplan and chains, SLVT, withdrawn shape, south pins, hold cells, router
 DRC, slack) and equivalence proofs passed again. The whole sign-off runs,
-scan shift, flat timing and the hand-off were not repeated on them.
+scan shift, flat timing, four-state run and hand-off on them were made in
+the release run of 1.3 (``2026-12-23-release-1.3``), which rebuilt the same
+DEF from a clean checkout and gave SIGNOFF PASS at +16.350 and +7.079 ps.
 
 What failed or went unchecked
 -----------------------------
@@ -328,5 +330,3 @@ What failed or went unchecked
 - The clock tree report of the stage stops on the spare flops, whose clock
   pins are tied low (see ``tools/README.rst``), so the ECO has no clock
   report of its own. Sign-off's clock and frozen clock-tree items passed.
-- The release run of all five configurations from one clean checkout was
-  not made with this record.

@@ -223,17 +223,21 @@ and wiring, the router's checks are clean, and three runs gave the same DEF.
 Its layout session takes about 6 minutes against 44 s.
 
 The whole sign-off runs above, the rows of ``runs/signoff.csv`` and the
-project's checks were made on attempt 1's layout. On attempt 2's, only
+project's checks were made on attempt 1's layout. On attempt 3's, only
 sign-off's frozen and slack items, the project's layout checks and
 equivalence proof, and revision 3's ECO with its frozen check, mask check,
-layout checks and proof were run. The next whole runs with ``--record`` must
-replace the rows, since the setup figure moved by more than the record's
-2%.
+layout checks and proof were run. The release run of 1.3
+(``2026-12-23-release-1.3``) then made the whole sign-off, the project's
+checks and the hand-off on this layout, rebuilt from a clean checkout to the
+same DEF, with SIGNOFF PASS at +18.156 and +7.054 ps. Its record check passed
+against attempt 1's rows, since a slack may lie within 2% of the period,
+and the rows were then renewed from that build.
 
 What failed or went unchecked
 -----------------------------
 
-- Attempt 1 missed the setup budget by 0.63 ps. Attempt 2 meets it, but its
-  whole sign-off run, project checks and hand-off were not made.
+- Attempt 1 missed the setup budget by 0.63 ps, and attempt 2 by 0.70 ps.
+  Attempt 3 meets it, and its whole sign-off run, project checks and
+  hand-off were made in the release run of 1.3.
 - The stock-class DRC markers and the windows that sign-off's draw left out
   were not looked at.

@@ -397,6 +397,16 @@ this file.
      - 0, deck clean (default draw)
      - 15,899 (sign-off's cell area); 362.68 mW
      - 27dd8a2, SIGNOFF PASS, rows of signoff.csv
+   * - release run of 1.3, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - slice, 1.1 top, revision 2, spare base, revision 3
+     - GDS and sign-off
+     - slice +26.9, 1.1 top +18.0, revision 2 +18.2, spare base +18.2, revision 3 +16.4 (sign-off, SS); flat +17.2 on every top
+     - 0
+     - slice +9.7, tops +6.2, +7.1, +7.1 and +7.1 (FF); flat +5.7, +5.2, +5.2 and +5.1
+     -
+     - 0, deck clean (default draw)
+     - 7,430, 15,722, 15,741, 15,899 and 15,899 (sign-off's cell area)
+     - 6eb024f, SIGNOFF PASS for all five, see 2026-12-23-release-1.3
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see

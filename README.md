@@ -19,12 +19,12 @@ show release 1.1, whose placement revisions 2 and 3 keep.
 Revision 3 retires a quote whose market price is zero with status RANGE and
 reads ID 0x49565303. It is made as a metal-only change on the spare base,
 which is revision 2's routed top with 80 clusters of spare cells. The slices
-are release 1.1's. The figures below for the spare base and revision 3 come
-from whole sign-off runs and the project's checks in the work tree, not from
-a release run (see Status): revision 3 at commit 27dd8a2 and the spare base
-at commit 03b9ab2. Slice figures are from the release run of 1.2 at
-commit 77bef18. "SS" is 0.63 V, 100 C with 5% OCV and the specification's
-uncertainties. The SRAM macros have only a typical timing view, so the memory
+are release 1.1's. Every sign-off and project-check figure below comes from
+the release run of 1.3 at
+commit 6eb024f (`runs/2026-12-23-release-1.3.rst`): sign-off of the five
+configurations, the project's checks on every top, and the hand-off
+read-back, all in one clean build. "SS" is 0.63 V, 100 C with 5% OCV and
+the specification's uncertainties. The SRAM macros have only a typical timing view, so the memory
 paths at SS and FF are timed on it with a 10% derate, and their slack is an
 estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 256x128, so power and static IR drop are estimates.
@@ -33,11 +33,11 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 |---|---|---|---|
 | 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, revision 3's `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | revision 3's `workload`, `eight` |
-| core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF) | slice sign-off (1.2 release run) |
-| core_clk, spare base | 937 ps, and within 1 ps of revision 2's +18.2 and +7.1 ps | setup +18.156 ps (SS), hold +7.054 ps (FF) with the ties kept off the clock wires (commit 09a0b28); +16.6 and +7.0 ps in the whole run of the first tie route | sign-off slack item; sign-off of `ivs_engine_spares` |
-| core_clk, revision 3 | 937 ps, and within 3 ps of the spare base | setup +16.35 ps (SS), hold +7.08 ps (FF) on the spare base of commit 09a0b28; +16.3 and +6.8 ps, shift setup +591.4 ps in the whole run on the first | sign-off slack item; sign-off of `ivs_engine_eco2` |
-| core_clk flat across both levels, revision 3 | 937 ps | func setup +17.2 ps (SS), hold +4.6 ps (FF); shift setup +556.6 ps, hold +4.6 ps | `make eco2-flat-timing` |
-| static IR drop in a slice / top grid (estimate) | at most 1.0% / 2.0% | 0.52% / 1.755% on the worse rail | slice sign-off, `ivs_engine_eco2` sign-off |
+| core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF) | slice sign-off |
+| core_clk, spare base | 937 ps, and within 1 ps of revision 2's +18.182 and +7.071 ps | setup +18.156 ps (SS), hold +7.054 ps (FF) | sign-off of `ivs_engine_spares` |
+| core_clk, revision 3 | 937 ps, and within 3 ps of the spare base | setup +16.350 ps (SS), hold +7.079 ps (FF); shift setup +591.3 ps | sign-off of `ivs_engine_eco2` |
+| core_clk flat across both levels, spare base and revision 3 | 937 ps | func setup +17.2 ps (SS) on both, hold +5.2 and +5.1 ps (FF); shift setup +556.5 ps | `make spares-flat-timing eco2-flat-timing` |
+| static IR drop in a slice / top grid (estimate) | at most 1.0% / 2.0% | 0.52% / 1.755% on the worse rail | slice sign-off, `ivs_engine_spares` and `ivs_engine_eco2` sign-off |
 | power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top | 82.6 mW per slice, 362.68 mW top with the slices (spare base and revision 3) | sign-off power and goals |
 | cell area | at most 7,600 and 16,740 um2 | 7,430 um2 slice, 15,899 um2 top with spares | sign-off placement and goals |
 | spare base: cells moved, removed, resized | 0 | 0, 0, 0 | `ivs_engine_spares` frozen and goals |
@@ -49,85 +49,82 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | revision 3: masks that differ from the spare base | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | `make eco2-check-masks` |
 | equivalence of the final netlists | proved | revision 3 against its synthesis and RTL, the spare base against revision 2's | sign-off equiv and rtl, `make eco2-equiv spares-equiv` |
 | hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice, 5,157 top | `make eco2-hold-count` |
-| SLVT share | at most 25% of cells per level | 7.5% slice, 11.0% top | `make eco2-check-vt` |
+| SLVT share | at most 25% of cells per level | 7.5% slice, 11.0% top (spare base and revision 3) | `make spares-check-vt eco2-check-vt` |
 | utilization, slice and top region | 63% | 62.7% and 63.2% at placement (1.1's, kept); 64.0% with spares | `make eco2-check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make eco2-check-floorplan` |
 | outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2) | sign-off goals |
 | withdrawn 256x64 shape | zero instances | 0 at both levels | `make eco2-check-withdrawn` |
 | south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
-| router DRC | none | 0 in both stages | `make spares-check-drc eco2-check-drc` |
-| hand-off views read back | sign-off's slack within 1 ps | revision 3 12 of 12 within 0.001 ps; spare base 12 of 12 within 0.001 ps | `make handoff-readback` |
+| router DRC | none | 0 in both stages; sign-off's routing check passed on both | `make spares-check-drc eco2-check-drc` (CI), sign-off routing |
+| hand-off views read back | sign-off's slack within 1 ps | spare base and revision 3 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 | `make eco2-scan-shift`, `make eco2-check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (revision-3 RTL) | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 95% slice, 90% and 80% top (revision-3 RTL) | sign-off mutants |
+| mutants caught | 85% and 70% | 97% and 100% slice, 90% and 80% top (revision-3 RTL) | sign-off mutants |
 
 ## Status
 
-Release 1.2 is the last signed-off release. Release 1.3 is not made yet,
-though every part of it has landed. `ivs_engine_eco2` (revision 3) and
-`ivs_engine_spares` (the spare base) each gave SIGNOFF PASS in a whole run
-with `--record`, every project check passed on both tops, the mask check
-passed, and the hand-off views of both read back all 12 slacks within
-0.001 ps. Those runs were made on the first tie route of the spare stage,
-whose setup was 1.6 ps below revision 2's. The stage was then changed to
-keep the ties off the main clock wires (commit 09a0b28), which brings setup
-to +18.156 ps, within the 1 ps budget. On that layout and revision 3's ECO
-on it, sign-off's frozen and slack items, the mask check, the project's
-layout checks and the equivalence proofs were run and passed, but not the
-whole sign-off, scan shift, flat timing or hand-off, so the rows of `runs/signoff.csv` for both configurations must be written
-again by whole runs. The release run of all five configurations from one
-clean checkout has not been made. CI (`.ci/run`, with an empty HOME) passed
-its 34 parts in 2,157 s in a clean clone of commit c8d1cdc, past the 30
-minutes aimed at, because the two revision benches each took about 25
-minutes to compile. With them compiled without C++ optimization it passed
-in 1,693 s in a clean clone of commit 62b68e3. The spare stage of commit
-09a0b28 takes about 6 minutes where it took 1. `signoff lock` passes and
-`signoff/pending` is empty.
+Release 1.3 is commit 6eb024f. From a clean clone of it with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+`lattice_slice`, `ivs_engine` (release 1.1), `ivs_engine_eco1` (revision
+2), `ivs_engine_spares` (the spare base) and `ivs_engine_eco2` (revision 3),
+and every project check passed on each top, the mask check among them.
+`make handoff handoff-readback` in the same build read back every
+configuration's slacks within 1 ps of its sign-off (both new tops and
+revision 2 within 0.001 ps). `signoff lock` passes with 93 locked files and
+`signoff/pending` is empty. CI (`.ci/run`, with an empty HOME) passed its 34
+parts in 1,517 s on commit 6eb024f.
 
 Open:
 
-- Whole sign-off runs, project checks and hand-off of the spare base and
-  revision 3 on the spare stage of commit 09a0b28 (see above). The port
-  delays refer to the register whose clock arrival lies nearest the mean,
-  and small changes of clock wiring can move that choice by a picosecond or
-  two (`runs/2026-12-23-spare-base.rst`).
 - The slices carry no spares. A metal-only fix inside a slice needs a new
   slice base.
-- Sign-off's DRC checks a fifth of the windows in each run. Revision 3 and
-  the spare base had one default draw each, and the rest was not checked.
+- Sign-off's DRC checks a fifth of the windows in each run. The spare base
+  and revision 3 had one default draw each in the release run, and the rest
+  was not checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
   and typical-only views, as said above.
-- Seven top mutants survive on the revision-3 RTL, those of revision 2
-  (`doc/verification.rst`). The draw did not take the new `market != '0`
+- Seven top mutants survive on the revision-2 and revision-3 RTL
+  (`doc/verification.rst`). The draws did not take the new `market != '0`
   term or ID bit 0.
+- The port delays refer to the register whose clock arrival lies nearest the
+  mean, and small changes of clock wiring can move that choice by a
+  picosecond or two (`runs/2026-12-23-spare-base.rst`). The worst setup
+  path of the spare base and of revision 3 starts at `quote_valid`, and the
+  two refer it to different registers, the likely cause of revision 3's
+  setup 1.8 ps below the spare base (`runs/2026-12-23-release-1.3.rst`).
 - The `in_range` endpoint lost 7.4 ps in revision 3 on a path that the
   patch does not touch, by coupling to three market nets that were routed
   again beside it (`runs/2026-12-23-eco2-metal-only.rst`). It keeps +21.5 ps.
 - A limit or tolerance write may meet a quote's test in a window in which
   either value is allowed (`doc/interface.rst`, Requests that meet).
 
-## Release 1.3 (spare base and revision 3), in progress
+## Release 1.3 (spare base and revision 3)
 
+Release 1.3 is commit 6eb024f, signed off in the release run of
+`runs/2026-12-23-release-1.3.rst`.
 The spare base places 80 clusters of 15 LVT spares and a TIELO (1% of the
 top's logic area) into revision 2's routed top, on a 20 um grid over the
 south band and the centre column, denser beside the control units, with
 every start cell locked. Only the 80 tie nets are routed: every other net is
 held as special wiring of its own shapes in a scratch design, and the ties'
-wiring is spliced into the stage's DEF. Revision 3 is built from 15 of those
-spares. The patch script finds the two changed points by the cone search,
-builds the new terms over existing nets (the market register outputs, the
-FINISH decode, the ID read select) at inputs of the gates that drive
-`in_range` and `prdata[0]`, binds each gate to the nearest free spare of its
-kind, and proves the patched netlist before routing. Only the 60 changed nets
-are routed, with M4 on top, and the 12 market nets that reach M5 or M6 keep
-their wiring and gain a branch. `doc/specification.rst` (Spare cells) and
-`doc/interface.rst` (Market price of zero) describe them, and
+wiring is spliced into the stage's DEF. The ties keep off the main clock
+wires, so that the spare base times as revision 2. Revision 3 is built from
+15 of those spares. The patch script finds the two changed points by the
+cone search, builds the new terms over existing nets (the market register
+outputs, the FINISH decode, the ID read select) at inputs of the gates that
+drive `in_range` and `prdata[0]`, binds each gate to the nearest free spare
+of its kind, and proves the patched netlist before routing. Only the 60
+changed nets are routed, with M4 on top, and the 12 market nets that reach
+M5 or M6 keep their wiring and gain a branch. `doc/specification.rst` (Spare
+cells) and `doc/interface.rst` (Market price of zero) describe them, and
 `doc/design_review.rst` has the reviews E8 to E17. The records are
 `runs/2026-12-23-spare-base.rst` and `runs/2026-12-23-eco2-metal-only.rst`.
 
-Not checked for release 1.3: the release run itself, and the DRC windows
-outside sign-off's draws.
+Not checked for release 1.3: the DRC windows outside sign-off's default
+draw, a clock tree report of the two ECO stages (the report stops on the
+spare flops' tied clock pins, `tools/README.rst`), and mutants in the new
+logic of revision 3.
 
 ## Earlier releases
 
