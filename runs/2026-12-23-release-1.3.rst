@@ -205,5 +205,9 @@ DRC
 
 Sign-off's DRC ran its default draw on each GDS, 38 of the slice's 189
 windows and 226 of the top's 1,128 for each of the four tops, and found
-nothing that it judges. The other windows of the spare base and revision 3
+nothing that it judges. A second draw on the same GDS files of the spare
+base and revision 3 (``signoff run ... --only drc --seed 1``, each with its
+own ``--out``) also passed, 226 windows each in about 24 minutes, with
+246,352 and 246,398 markers in the 16 stock rules and none judged. The two
+draws overlap, their union was not counted, and the windows outside them
 were not checked.

@@ -80,8 +80,9 @@ Open:
 - The slices carry no spares. A metal-only fix inside a slice needs a new
   slice base.
 - Sign-off's DRC checks a fifth of the windows in each run. The spare base
-  and revision 3 had one default draw each in the release run, and the rest
-  was not checked.
+  and revision 3 had the default draw in the release run and one more draw
+  each on the same GDS, both clean. The windows outside them were not
+  checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
   and typical-only views, as said above.
 - Seven top mutants survive on the revision-2 and revision-3 RTL
@@ -121,8 +122,8 @@ cells) and `doc/interface.rst` (Market price of zero) describe them, and
 `doc/design_review.rst` has the reviews E8 to E17. The records are
 `runs/2026-12-23-spare-base.rst` and `runs/2026-12-23-eco2-metal-only.rst`.
 
-Not checked for release 1.3: the DRC windows outside sign-off's default
-draw, a clock tree report of the two ECO stages (the report stops on the
+Not checked for release 1.3: the DRC windows outside sign-off's two
+draws, a clock tree report of the two ECO stages (the report stops on the
 spare flops' tied clock pins, `tools/README.rst`), and mutants in the new
 logic of revision 3.
 
