@@ -51,11 +51,16 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # The port delays refer to the register clock pin nearest the mean clock
 # arrival, which is a different register at each corner. Each mode's
 # constraints are therefore written at each corner, after that corner's
-# extraction is read, so that the pin is the one that sign-off picks there.
+# extraction is read. Several registers lie within a picosecond of the mean,
+# and the layout tool's timer picked other ones than sign-off at every corner
+# of both levels (0.99 ps of the top's setup at TT), so the written SDC then
+# takes sign-off's pick from its resolved constraints of the same mode and
+# corner.
 define handoff_mode
 $(HANDOFF_DIR)/$(1)/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/final.odb $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
-    flow/$(1)/handoff_$(2).tcl flow/common/handoff_sdc.tcl $(handoff_reads_$(1))
+    flow/$(1)/handoff_$(2).tcl flow/common/handoff_sdc.tcl $(handoff_reads_$(1)) scripts/pin_reference.py
 	$$(call layout,$(1),handoff_$(2),$(3))
+	$(PYTHON) scripts/pin_reference.py --signoff $(SIGNOFF_DIR)/$(1)/timing/$(2)/$(3)/effective.sdc --sdc $$@ || (rm -f $$@; false)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(level),$(mode),$(corner))))))
 
