@@ -176,7 +176,7 @@ ci-spares-equiv: ci-spares-layout
 
 ci-spares-layout-checks: ci-spares-layout
 	$(call ci_part,spares-layout-checks,spares-check-withdrawn spares-check-floorplan spares-check-vt spares-check-south-pins \
-	  spares-check-slack spares-check-drc spares-hold-count,spares-layout)
+	  spares-check-slack spares-check-drc spares-hold-count spares-clock-report,spares-layout)
 
 ci-eco2-layout: ci-spares-layout ci-eco2-cones
 	$(call ci_part,eco2-layout,eco2-patch eco2-layout,spares-layout eco2-cones)
@@ -186,7 +186,7 @@ ci-eco2-equiv: ci-eco2-layout
 
 ci-eco2-layout-checks: ci-eco2-layout
 	$(call ci_part,eco2-layout-checks,eco2-check-withdrawn eco2-check-floorplan eco2-check-vt eco2-check-south-pins \
-	  eco2-check-slack eco2-check-drc eco2-hold-count,eco2-layout)
+	  eco2-check-slack eco2-check-drc eco2-hold-count eco2-clock-report,eco2-layout)
 
 ci-eco2-masks: ci-eco2-layout
 	$(call ci_part,eco2-masks,eco2-check-masks,eco2-layout)

@@ -12,7 +12,7 @@ $(1)_CHECK_DIR := $(3)/checks
 $(1)_TOP_DEF   ?= $(3)/final.def
 $(1)_EXPORT    := $(3)/checks/$(2)
 $(1)_CHECKS    ?= $(1)-check-floorplan $(1)-check-vt $(1)-check-withdrawn $(1)-check-south-pins $(1)-hold-count \
-                  $(1)-scan-shift $(1)-flat-timing $(1)-equiv
+                  $(1)-scan-shift $(1)-flat-timing $(1)-equiv $(1)-clock-report
 
 .PHONY: $(1)-project-checks $(1)-export $(1)-check-floorplan $(1)-check-vt $(1)-check-withdrawn $(1)-check-south-pins \
         $(1)-hold-count $(1)-scan-shift $(1)-flat-timing $(1)-equiv
@@ -55,6 +55,25 @@ $(1)-equiv: $(1)-export $(4) $$$$($(5))
 	$$(call equiv_reference,$$(TOP),$$($(5)),fakeram_256x128,$$(SLICE))
 	$$(call equiv_prove,$$(TOP),$$($(1)_EQUIV_NETLIST),core_clk apb_clk,fakeram_256x128)
 endef
+
+# CLOCK TREE REPORTS
+# The flow's clock tree report on each final database with the stage's own
+# extraction. The spare flops, whose clock pins are tied low, are counted
+# apart, and the report stops on any other register without a clock.
+# $(call clock_report,PREFIX,DIR,NAME,SPEF)
+define clock_report
+.PHONY: $(1)-clock-report
+$(1)-clock-report: $(2)/reports/$(3)_clock.txt
+
+$(2)/reports/$(3)_clock.txt: $(2)/final.odb eco/zero_price/clock_report.tcl
+	$$(call check_layout,$(2)/logs/clock_report.log,eco/zero_price/clock_report.tcl,LEVEL=$$(ECO_TOP) BUILD_DIR=$(2) \
+	  SDC_FILE=constraints/$$(ECO_TOP).sdc KIT_DIR=$$(KIT_DIR) THREADS=$$(THREADS) CLOCK_REPORT_DB=$(2)/final.odb \
+	  CLOCK_REPORT_SPEF=$(4) CLOCK_REPORT_NAME=$(3))
+	@sed -n '1,/^unclocked/p' $$@
+endef
+
+$(eval $(call clock_report,spares,$(SPARES_DIR),spares_final,$(SPARES_DIR)/spares_final.spef))
+$(eval $(call clock_report,eco2,$(ECO2_DIR),eco2,$(ECO2_DIR)/eco2.spef))
 
 $(eval $(call revision_checks,spares,$(SPARES),$(SPARES_DIR),$(ECO_DIR)/synth.v,ECO_RTL_FILES,$(ECO_DIR)/stages))
 $(eval $(call revision_checks,eco2,$(ECO2),$(ECO2_DIR),$(ECO2_DIR)/synth.v,ECO2_RTL_FILES,$(ECO2_DIR)/stages))
