@@ -262,7 +262,11 @@ The Liberty views are written without the input driving cell, which would
 otherwise be counted into every arc from a clock pin. The SDC keeps it, as
 sign-off times the block. The port delays refer to the register clock pin
 nearest the mean arrival, which is a different register at each corner, so
-the SDC of the corner being timed must be used.
+the SDC of the corner being timed must be used. Several registers lie within
+a picosecond of the mean, and the layout tool's timer picks other ones than
+sign-off at every corner of both levels, so each SDC names the register that
+sign-off chose. With the layout tool's pick, release 1.1's functional setup
+at TT read 0.99 ps better than sign-off's.
 
 In the shift mode, the stock ASAP7 sequential libraries give the clock gate's
 arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``. With
@@ -278,7 +282,10 @@ when a slack differs from sign-off's by more than 1 ps or cannot be read. On
 the views of the release run of 93741a7 all 16 slacks (both levels, both
 modes, setup and hold at SS and FF) agreed within 0.13 ps. The top's
 functional setup read 18.142 ps at SS on the hand-off views against
-18.039 ps in sign-off, and its hold at FF 6.235 ps in both.
+18.039 ps in sign-off, and its hold at FF 6.235 ps in both. With sign-off's
+reference pins in the SDC (commit 2c57ed7, same layouts) all 24 slacks of
+both levels, TT included, read back within 0.001 ps
+(``runs/2026-12-23-handoff-reference-pins``).
 
 The slice's views that the top is laid out and signed off against are
 written on the same extraction as sign-off's, and equal the hand-off's slice
@@ -437,7 +444,8 @@ clocks, grid, bumps and every port budget above.
 ``build/handoff/ivs_engine_spares`` and ``build/handoff/ivs_engine_eco2``,
 beside the others, with the cell still named ``ivs_engine``. From this
 release on, the SDC of each revision top refers its port delays to the
-register that sign-off chose. Sign-off and the layout tool's timer each
+register that sign-off chose, and since commit 0e749b3 the slice's and
+release 1.1's do too. Sign-off and the layout tool's timer each
 take the register whose clock arrival lies nearest the mean, and in these
 tops two registers lie within a picosecond or two of it, so the two timers
 picked different ones at every corner (1.9 ps of setup at SS on revision 3).

@@ -328,5 +328,7 @@ What failed or went unchecked
   proof against revision 3's synthesized netlist is sign-off's equiv item,
   which ran on the final netlist.
 - The clock tree report of the stage stops on the spare flops, whose clock
-  pins are tied low (see ``tools/README.rst``), so the ECO has no clock
+  pins are tied low (see ``tools/README.rst``), so the ECO had no clock
   report of its own. Sign-off's clock and frozen clock-tree items passed.
+  Since commit bcf2b41 ``make eco2-clock-report`` writes it from the final
+  database (``2026-12-23-handoff-reference-pins``).

@@ -198,7 +198,9 @@ top (a few rows of each shown). Revision 2's 12 slacks all read back within
 0.001 ps as well. In release 1.2 its SS hold read 0.972 ps low, and with the
 hand-off SDC now taking sign-off's port-delay reference register that
 difference is gone. Release 1.1's functional setup at TT still reads
-0.994 ps better on the views, as in release 1.2, and was not traced.
+0.994 ps better on the views, as in release 1.2, and was not traced in
+this run. It was traced afterwards to the port-delay reference register of
+the hand-off SDC and fixed (``2026-12-23-handoff-reference-pins``).
 
 DRC
 ---

@@ -241,3 +241,8 @@ What failed or went unchecked
   hand-off were made in the release run of 1.3.
 - The stock-class DRC markers and the windows that sign-off's draw left out
   were not looked at.
+- The stage makes no clock tree report, because the flow's report stops on
+  the tied clock pins of the spare flops. Since commit bcf2b41 ``make
+  spares-clock-report`` writes it from the final database, and it gives
+  revision 2's arrivals and skew to 0.1 ps
+  (``2026-12-23-handoff-reference-pins``).

@@ -407,6 +407,16 @@ this file.
      - 0, deck clean (default draw)
      - 7,430, 15,722, 15,741, 15,899 and 15,899 (sign-off's cell area)
      - 6eb024f, SIGNOFF PASS for all five, see 2026-12-23-release-1.3
+   * - sign-off and hand-off read-back of the slice and 1.1 top, clean checkout after CI
+     - lattice_slice, ivs_engine
+     - GDS, sign-off, hand-off views
+     - slice +26.9, top +18.0 (sign-off, SS); 24 read-back slacks within 0.001 ps
+     - 0
+     - slice +9.7, top +6.2 (FF)
+     -
+     - 0, deck clean (default draw)
+     - 7,430 and 15,722 (sign-off's cell area)
+     - 2c57ed7, SIGNOFF PASS at both levels, see 2026-12-23-handoff-reference-pins
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see

@@ -57,7 +57,7 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
 | router DRC | none | 0 in both stages; sign-off's routing check passed on both | `make spares-check-drc eco2-check-drc` (CI), sign-off routing |
-| hand-off views read back | sign-off's slack within 1 ps | spare base and revision 3 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps | `make handoff-readback` |
+| hand-off views read back | sign-off's slack within 1 ps | spare base and revision 3 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps, and within 0.001 ps since commit 0e749b3 (run of 2c57ed7) | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 | `make eco2-scan-shift`, `make eco2-check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (revision-3 RTL) | sign-off coverage |
 | mutants caught | 85% and 70% | 97% and 100% slice, 90% and 80% top (revision-3 RTL) | sign-off mutants |
@@ -74,6 +74,20 @@ configuration's slacks within 1 ps of its sign-off (both new tops and
 revision 2 within 0.001 ps). `signoff lock` passes with 93 locked files and
 `signoff/pending` is empty. CI (`.ci/run`, with an empty HOME) passed its 34
 parts in 1,517 s on commit 6eb024f.
+
+Since the release, two things changed outside the layouts
+(`runs/2026-12-23-handoff-reference-pins.rst`). The hand-off SDCs of the
+slice and of release 1.1's top now name sign-off's port-delay reference
+registers, as the revision tops' already did, which removed the 0.994 ps by
+which the top's TT setup read back better than sign-off. On commit 2c57ed7,
+from a clean checkout, both levels gave SIGNOFF PASS with the release
+figures and their 24 hand-off slacks read back within 0.001 ps. The spare
+base and revision 3 now have a clock tree report (`make spares-clock-report
+eco2-clock-report`), with revision 2's arrivals and skew to 0.1 ps. The CI
+run of commit 7dc96f0 ran out of disk space on this machine and failed; a
+rehearsal of the same commit from a clean clone with an empty HOME passed
+its 34 parts in 1,590 s once old release build folders were removed, with
+12.3 GB of build folder at its largest.
 
 Open:
 
@@ -124,8 +138,8 @@ cells) and `doc/interface.rst` (Market price of zero) describe them, and
 
 Not checked for release 1.3: the DRC windows outside sign-off's two
 draws, a clock tree report of the two ECO stages (the report stops on the
-spare flops' tied clock pins, `tools/README.rst`), and mutants in the new
-logic of revision 3.
+spare flops' tied clock pins, `tools/README.rst`; written since commit
+bcf2b41 by a script of the ECO), and mutants in the new logic of revision 3.
 
 ## Earlier releases
 
