@@ -87,7 +87,9 @@ eco2-clock-report`), with revision 2's arrivals and skew to 0.1 ps. The CI
 run of commit 7dc96f0 ran out of disk space on this machine and failed; a
 rehearsal of the same commit from a clean clone with an empty HOME passed
 its 34 parts in 1,590 s once old release build folders were removed, with
-12.3 GB of build folder at its largest.
+12.3 GB of build folder at its largest. The same rehearsal of commit
+a26ad5b, which adds the two clock tree reports to CI's layout checks, passed
+in 1,703 s.
 
 Open:
 
