@@ -14,8 +14,10 @@ SIGNOFF_CI          ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS_SLICE ?= 4
 FUNCTION_JOBS_TOP   ?= 8
 
-.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2
-signoff-function: signoff-lock signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2
+.PHONY: signoff-lock signoff-function signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2 \
+        signoff-function-eco3
+signoff-function: signoff-lock signoff-function-slice signoff-function-top signoff-function-eco signoff-function-eco2 \
+                  signoff-function-eco3
 
 signoff-lock:
 	signoff lock
@@ -190,6 +192,37 @@ ci-eco2-layout-checks: ci-eco2-layout
 
 ci-eco2-masks: ci-eco2-layout
 	$(call ci_part,eco2-masks,eco2-check-masks,eco2-layout)
+
+# REVISION 4
+# Revision 4's function checks follow the slice's, beside revision 2's and
+# revision 3's, its benches run beside the others, and its metal-only ECO starts from revision 3's routed top once
+# revision 4 is synthesized and its changed points are found.
+CI_PARTS += function-eco3 eco3-tests eco3-cones eco3-layout eco3-equiv eco3-layout-checks eco3-masks
+
+signoff-function-eco3: eco3-sources
+	signoff run signoff/ivs_engine_eco3.toml --only $(SIGNOFF_CI) -j $(FUNCTION_JOBS_TOP) --out $(BUILD)/signoff/ci_ivs_engine_eco3
+
+ci-function-eco3: ci-function-slice
+	$(call ci_part,function-eco3,signoff-function-eco3)
+
+ci-eco3-tests: ci-eco2-tests
+	$(call ci_part,eco3-tests,eco3-units eco3-crossing-before eco3-bench eco3-fourstate)
+
+ci-eco3-cones: ci-eco2-cones
+	$(call ci_part,eco3-cones,eco3-cones,eco2-cones)
+
+ci-eco3-layout: ci-eco2-layout ci-eco3-cones
+	$(call ci_part,eco3-layout,eco3-patch eco3-layout,eco2-layout eco3-cones)
+
+ci-eco3-equiv: ci-eco3-layout
+	$(call ci_part,eco3-equiv,eco3-equiv,eco3-layout)
+
+ci-eco3-layout-checks: ci-eco3-layout
+	$(call ci_part,eco3-layout-checks,eco3-check-withdrawn eco3-check-floorplan eco3-check-vt eco3-check-south-pins \
+	  eco3-check-slack eco3-check-drc eco3-hold-count eco3-clock-report,eco3-layout)
+
+ci-eco3-masks: ci-eco3-layout ci-eco2-masks
+	$(call ci_part,eco3-masks,eco3-check-masks,eco3-layout eco2-layout)
 
 # RUN AND SUMMARY
 .PHONY: test ci-parts ci-summary $(addprefix ci-,$(CI_PARTS))

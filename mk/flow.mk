@@ -184,13 +184,14 @@ early-top:
 # checks on the final stage of each. Every check runs; the target fails if
 # any did. SIGNOFF_FLAGS=--release applies the release bars.
 PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins hold-count fourstate scan-shift flat-timing equiv
-ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate spares-project-checks eco2-project-checks eco2-fourstate eco2-check-masks
-SIGNOFF_TOPS ?= $(TOP) ivs_engine_eco1 ivs_engine_spares ivs_engine_eco2
+ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate spares-project-checks eco2-project-checks eco2-fourstate eco2-check-masks \
+                      eco3-project-checks eco3-fourstate eco3-check-masks eco3-crossing-before
+SIGNOFF_TOPS ?= $(TOP) ivs_engine_eco1 ivs_engine_spares ivs_engine_eco2 ivs_engine_eco3
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff:
-	$(MAKE) --no-print-directory gds-slice gds-top eco-gds spares-gds eco2-gds
+	$(MAKE) --no-print-directory gds-slice gds-top eco-gds spares-gds eco2-gds eco3-gds
 	@status=0; \
 	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for config in $(SIGNOFF_TOPS); do \

@@ -106,6 +106,7 @@ endef
 $(eval $(call revision_handoff,$(ECO),$(ECO_DIR)))
 $(eval $(call revision_handoff,$(SPARES),$(SPARES_DIR)))
 $(eval $(call revision_handoff,$(ECO2),$(ECO2_DIR)))
+$(eval $(call revision_handoff,$(ECO3),$(ECO3_DIR)))
 
 # Revision 2's targets under their earlier names.
 .PHONY: eco-handoff eco-handoff-readback
