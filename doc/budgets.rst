@@ -58,9 +58,12 @@ is not charged to either side. The minimum outside delay is zero: the slice
 holds its own hold time at its pins, and the top's clock-to-output adds
 margin.
 
-``core_rst_n`` is the top's synchronized core reset, launched by the second
-stage of the top's reset synchronizer. It is not registered again in the
-slice, so its 375 ps also carry the slice's reset distribution.
+``core_rst_n`` is launched by the spine's slice reset register, one flop per
+slice loaded from the top's synchronized core reset. In the slice it is taken
+by the port registers (the trial valid flop, the trial port's clock gate and
+the root registers) and by one register whose output resets the rest of the
+slice, so its 375 ps carry only its wire to those registers. The reset tree
+of the rest of the slice starts at that register and has a cycle of its own.
 
 At the top, the slice's timing view carries the slice's part of each
 crossing, so the top is held to the same split when it times its own side.

@@ -37,6 +37,9 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous to ``apb_clk``.
 
+The block is specified at these two periods. A rule below that depends on the
+ratio of the clocks says over which ratios it holds.
+
 Each reset passes through a two-flop synchronizer in its own domain, so the
 logic enters reset at the second rising edge after the pin falls and leaves it
 at the second rising edge after the pin rises. Assertion is synchronized too:
@@ -48,7 +51,8 @@ reset. A transfer that completes at an earlier edge is taken in and then lost
 with the rest of the domain's state.
 
 With ``scan_mode`` high the synchronizers are bypassed and the pins act as the
-synchronous resets.
+synchronous resets, and a low reset pin takes the handshake outputs of its
+domain low at once, between clock edges.
 
 Quote ingress
 -------------
@@ -70,12 +74,20 @@ Quote ingress
      - The quote, held stable while ``quote_valid`` is high.
 
 ``quote_ready`` is low while the core is in reset, until the configuration
-has arrived after the core reset ends, while the constants of the previous
-quote are being formed (at most 200 cycles), and while all 256 contexts are
-in use. A context is freed when its quote's result enters the result queue,
-so up to 256 quotes hold contexts while finished results wait in the queue
-and at the port. ``quote_valid`` may be withdrawn at any time before it is
-taken.
+has arrived after the core reset ends, from each take until that quote's
+context is written or its RANGE result has entered the result queue, and while
+all 256 contexts are in use. A context is freed when its quote's result enters
+the eight-entry result queue, and the port shows the head of the queue, so
+with ``result_ready`` low the engine takes 264 quotes that are in range (256
+contexts and 8 queued results). ``quote_valid`` may be withdrawn at any time
+before it is taken.
+
+While a context is free and the result queue has room, ``quote_ready`` is
+sampled high again at the 138th or 139th edge after the take when the
+feedback pipeline is idle, and at the 171st at the latest. The constants take
+a fixed time, and the context write then waits for the roots and slot starts
+that the feedback pipeline admits ahead of it. There are at most 16 of them,
+a root and a start from each slot, at two cycles each.
 
 .. list-table:: Quote word
    :header-rows: 1
@@ -220,9 +232,14 @@ APB
 
 An access has no wait state unless the APB domain is in reset, in which case
 it is held until the reset ends and then completes: a read returns the reset
-value, and a write takes effect. STATUS bit 0 is set from a taken write of a
-configuration register (SIGMA_LO, SIGMA_HI, TOLERANCE or ITER_LIMIT) until
-the core holds the written values.
+value, and a write takes effect.
+
+The configuration registers are SIGMA_LO, SIGMA_HI, TOLERANCE and
+ITER_LIMIT. At the specified clocks STATUS bit 0 clears 4 APB cycles after a
+taken write that finds no transfer in progress. It clears at most 9 APB cycles
+after the last taken write, 6 after the APB domain leaves reset and 10 after
+``core_rst_n`` rises, whichever is latest, so a bit that stays set longer
+means that the core is held in reset.
 
 STATUS bit 1 is set by the core and reaches the APB domain through a two-flop
 synchronizer. When the core's synchronized reset asserts, bit 1 falls within
@@ -263,9 +280,12 @@ the reset asserts.
    * - 0x010
      - STATUS
      - RO
-     - 0x00000000
-     - bit 0: a configuration transfer is pending; bit 1: the core is out of
-       reset and holds the current configuration
+     - 0x00000001
+     - bit 0: a configuration transfer is pending, after a taken write of a
+       configuration register, an APB reset or the core's request after a
+       core reset, until the core holds the registers' values; bit 1: the
+       core is out of reset and holds the current configuration, clear while
+       bit 0 is set; bits 31:2 read zero
    * - 0x014
      - QUOTES_IN
      - RO
@@ -303,9 +323,10 @@ The register index is ``apb_paddr[11:2]``, and the last mapped index is
 Its last index is 0x009, and an access to 0x028 is an unmapped access with
 ``apb_pslverr``.
 
-The counters wrap at 2^32. Feedback latency is counted from the cycle in
-which a slice drives ``root_valid`` to the cycle in which that slot's next
-``trial_valid`` reaches the slice's port.
+The counters wrap at 2^32. Feedback latency is the number of edges from the
+edge at which ``root_valid`` is sampled high at the slice's port to the edge
+at which the slice samples that slot's next ``trial_valid``. A root that waits
+behind no other root gives 44 or 45.
 
 Iteration limit
 ~~~~~~~~~~~~~~~
@@ -344,12 +365,15 @@ SIGMA_LO, which is why revision 3 refuses the quote.
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
-The five counters cross to the APB domain together as one snapshot, so that
-CYCLES and PRICINGS read in one snapshot belong to the same cycle. While both
-domains are out of reset, the core takes a snapshot and the counter registers
-load it every 27 APB cycles, exactly. A read returns the snapshot that the
-registers hold in its setup phase, so reads whose setup phases lie between
-two loads return the same values. A snapshot is at most 40 APB cycles old.
+The five counters cross to the APB domain together as one snapshot. A
+snapshot holds the counts after one ``core_clk`` edge, the CYCLES-th after the
+core left reset: PRICINGS includes each root that reached the top by that
+edge, and QUOTES_IN and RESULTS_OUT each transfer up to the edge before. While
+both domains are out of reset, the core takes a snapshot and the counter
+registers load it every 27 APB cycles, exactly. A read returns the snapshot
+that the registers hold in its setup phase, so reads whose setup phases lie
+between two loads return the same values. A snapshot is at most 40 APB cycles
+old.
 
 Each interval is made up of three steps of the snapshot handshake:
 
@@ -489,14 +513,20 @@ Requests that meet
      - a taken write of the register and a quote's limit or convergence test
        while the transfer is in flight
      - A test of a pricing whose root reached the top before the write's
-       access phase ended uses the old value. A test of a pricing whose root
+       access phase ended uses the old value. This holds while one
+       ``apb_clk`` period spans at least 2 + 2n ``core_clk`` periods, where n
+       is the number of roots that the feedback pipeline admits ahead of this
+       one, so at the specified clocks (10.7 periods) it holds for up to four
+       roots ahead. At the specified clocks a test of a pricing whose root
+       reached the top 6 or more cycles before the access phase ended uses
+       the old value in every case. A test of a pricing whose root
        reaches the top after STATUS bit 0 reads 0 uses the new one. A test in
        between may use either, but the core takes the new value once for all
        quotes, so after a quote's test has used it, its later tests use it
        too. After a limit write a quote retires with a count between the two
        limits, and a quote past a lowered limit with at most one pricing more
-       than it had when STATUS bit 0 read 0. PRICINGS counts a pricing when
-       its root reaches the top, ahead of its test.
+       than it had when STATUS bit 0 read 0. PRICINGS counts a root at the
+       edge at which it reaches the top.
    * - APB access during an APB reset
      - an access and the reset
      - the access waits with ``apb_pready`` low, and completes after the

@@ -236,7 +236,7 @@ the strike. Errors are model minus double, in units of 1e-6 of the strike.
      - 2.0
      - call
      - -3.8
-     - **+9158.7**
+     - -8.7
      - -9.6
    * - 31
      - 2.0
@@ -248,17 +248,67 @@ the strike. Errors are model minus double, in units of 1e-6 of the strike.
 The errors are negative because every shift in the datapath rounds toward
 minus infinity, and they grow with the number of levels. At 511 steps and
 sigma 1.0 the root spot is 1.7e-5 below S/K and the root value is within the
-limit, so the spots near the money do not underflow.
+limit, so the spots near the money do not underflow. Every case meets the
+limit, and the largest error, -64.2, is that of the 511-step call at sigma
+1.0 and S/K 1.2.
 
-One case misses the limit: the 31-step at-the-money call at sigma 2.0. Its
-terminal spot at j = 23 is u**15 K (about 219 K), below the Q8.24 ceiling of
-256 K, but the first odd step multiplies it by u (about 1.43) and saturates
-it. The saturated marker then stays through the even step, which would have
-brought it back to its terminal value, so the exercise value along that
-diagonal is taken as 255 K and the call comes out 0.0092 K too high. Any lattice in which a terminal spot
-falls between 256 K / u and 256 K is affected. The effect is small at 511
-steps because u is close to one. The case stays in the tests as an expected
-failure.
+In the 31-step at-the-money call at sigma 2.0 the terminal spot at j = 23 is
+u**15 K (about 219 K), below the Q8.24 ceiling of 256 K. The first odd step
+multiplies it by u (about 1.43) and saturates it, and the even step brings it
+back below the ceiling, since a saturated spot is not held. Its error of -8.7
+is close to those of its neighbours.
+
+The limit holds for these cases only. A call whose spots pass 256 K with
+weight loses the value above the ceiling, and the truncation of pu and pd
+loses up to about 2.4e-7 of the value at each level, which adds up deep in
+the money over many levels. These legal quotes lie further below the double
+lattice (K = 100, calls):
+
+.. list-table::
+   :header-rows: 1
+
+   * - S/K
+     - T (years)
+     - r
+     - Steps
+     - Sigma
+     - Error (units of K)
+   * - 1.384
+     - 3.392
+     - 0.0453
+     - 4
+     - 1.90
+     - -0.025
+   * - 1.384
+     - 3.392
+     - 0.0453
+     - 4
+     - 2.00
+     - -0.090
+   * - 1.047
+     - 2.968
+     - 0.0917
+     - 8
+     - 1.84
+     - -0.0059
+   * - 1.0
+     - 8
+     - 0.05
+     - 127
+     - 1.0
+     - -2.1e-4
+   * - 15.8
+     - 0.277
+     - 0.177
+     - 127
+     - 0.183
+     - -2.9e-4
+
+The first quote, with its market price at the double lattice's price for
+sigma 1.90, retires OUTSIDE at sigma 2.0 after two pricings, because the
+lattice price at the upper bracket end lies below the market price. These
+figures come from ``accuracy_case`` in ``model.study`` with the expiry and
+rate as arguments, and ``solve`` for the OUTSIDE result.
 
 The root value is not smooth in sigma at the level of its last bits. Over
 200 volatilities spaced 1000 * 2**-28 apart from sigma 1.0 (call, S/K 1.0),
@@ -313,4 +363,4 @@ The 14 extra cycles of F = 62 are filled by the other slot, so the figure is
 the same as for F = 48. Two lanes cannot reach the target, because a 127-step
 pricing needs 4,160 groups with them.
 
-All figures in this note come from ``python3 -m model.study``.
+All other figures in this note come from ``python3 -m model.study``.

@@ -274,7 +274,8 @@ price P (Q8.24), and (sigma_a, P_a) is trial i-1 with its price:
 
 TOLERANCE and the iteration limit L (ITER_LIMIT, 3 to 12) are the core's
 copies at the time of the test. The test is made in the secant's first stage,
-about 8 cycles after the root reaches the top, and the core takes a new copy
+4 or 5 cycles after the root reaches the top and 2 cycles later for each root
+that the feedback pipeline admits ahead of it, and the core takes a new copy
 one APB edge plus 2 to 3 ``core_clk`` cycles after the write. Neither instant
 is seen at the ports, so the interface (Requests that meet) bounds the tests
 that may use either value while a transfer is in flight. The iteration count
@@ -294,8 +295,15 @@ Accuracy
 ~~~~~~~~
 
 The root value lies within 1.0e-4 of the strike of the same American lattice
-in double precision, built from the same quantized inputs. The model's
-accuracy study gives the figures at 31, 127 and 511 steps. At 511 steps the
+in double precision, built from the same quantized inputs, for the cases of
+the model's accuracy study (T = 1 year, r = 0.05, S/K 0.8, 1.0 and 1.2, 31,
+127 and 511 steps). Calls whose lattice spots pass 256 K with weight, and deep
+in-the-money lattices of many steps, lie further below, because of the number
+format. A spot above 256 K saturates in Q8.24, which takes value from a call
+with a large sigma sqrt(T) and few steps. The truncation of pu and pd to 24
+bits loses up to about 2.4e-7 of the value at each level, which adds up deep
+in the money. A 4-step call with S/K 1.384, T 3.392 years and r 0.0453 lies
+0.090 K below the double lattice at sigma 2.0. At 511 steps the
 rounding of the 511 levels makes the root move by up to about 300 units of
 Q8.24 as sigma moves, so a TOLERANCE below that can end such a quote at
 MAXITER with the market price inside the bracket. This is expected, and the
@@ -390,9 +398,9 @@ Result egress
 ~~~~~~~~~~~~~
 
 A finished quote's result waits in its slot's result register and moves into
-an eight-entry queue in finishing order, then to the port. Backpressure on
-``result_ready`` therefore holds only finished slots and never the feedback
-pipeline.
+an eight-entry queue in finishing order, and the port shows the head of the
+queue. Backpressure on ``result_ready`` therefore holds only finished slots
+and never the feedback pipeline.
 
 APB and configuration
 ~~~~~~~~~~~~~~~~~~~~~

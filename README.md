@@ -55,7 +55,7 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2) | sign-off goals |
 | withdrawn 256x64 shape | zero instances | 0 at both levels | `make eco2-check-withdrawn` |
 | south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins` |
-| accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 | `make model-test` |
+| accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 in the model study's 24 cases (T 1 year, r 0.05, S/K 0.8 to 1.2, 31 to 511 steps); calls with spots past 256 K and deep in-the-money lattices of many steps lie further below (specification, Accuracy) | `make model-test` |
 | router DRC | none | 0 in both stages; sign-off's routing check passed on both | `make spares-check-drc eco2-check-drc` (CI), sign-off routing |
 | hand-off views read back | sign-off's slack within 1 ps | spare base and revision 3 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps, and within 0.001 ps since commit 0e749b3 (run of 2c57ed7) | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 | `make eco2-scan-shift`, `make eco2-check-floorplan` |
