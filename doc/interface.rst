@@ -548,7 +548,7 @@ The slice's ports are registered on both sides of the boundary.
      - core clock
    * - ``core_rst_n``
      - in
-     - synchronous reset, active low, from the top's synchronized reset
+     - synchronous reset, active low, launched by the spine's slice reset register
    * - ``trial_valid``
      - in
      - a trial for slot ``trial_slot`` is present for one cycle
