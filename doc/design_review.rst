@@ -9,8 +9,10 @@ of the landed design the cases L1 to L3, a review of the clock-ordered
 scan chains and bank clocks the cases C1 to C6, a review of the plan of
 ECO 1 (revision 2) the cases E1 to E4, a review of its change the cases
 E5 to E7, a review of the plan of ECO 2 (the spare base and revision 3) the
-cases E8 to E11, and a review of that change the cases E12 to E17. Every row
-names the test or run that covers it. No requirement was eased.
+cases E8 to E11, and a review of that change the cases E12 to E17. The
+cases E18 to E21 of ECO 3 (revision 4) come from a fault found in the
+released revisions and from the runs of its fix, not from a separate review.
+Every row names the test or run that covers it. No requirement was eased.
 
 First review
 ------------
@@ -654,3 +656,81 @@ shown. None needs a change of the RTL.
        has the goals of 1,280 added cells and 80 rerouted nets and the
        spare flops under ``except`` with their reason.
      - sign-off's frozen and goals on both configurations
+
+ECO 3, the counter snapshot after a core reset
+----------------------------------------------
+
+Revision 4 takes the first counter snapshot after a core reset only once the
+configuration has arrived. It is made from spares that revision 3 left free,
+in the metal and via masks alone. The first row is the fault in revisions 1
+to 3 that it mends, and the others were shown by the crossing bench and the
+patch search while the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E18
+     - ``core_clk`` 937 ps and ``apb_clk`` 10 ns. The APB synchronizer's
+       first flop takes a snapshot request, and a core reset of 19 cycles
+       asserts at the next core edge and clears the request without its
+       acknowledge. At the first core edge after the reset the core takes
+       a snapshot of the cleared counters, while the APB side loads the old
+       request two APB edges after the first flop took it, 315 ps after the
+       snapshot changed. Resets of 11 to 20 cycles do the same at every
+       phase of the clocks, and of 10 and 21 cycles at some. On silicon a counter register can load a word that mixes
+       two snapshots. Zero-delay simulation loads a whole word, and the
+       crossing check waives the path, so no check showed it.
+     - major
+     - After a core reset the core takes no snapshot until it has captured
+       the configuration, which also arrives through a two-flop
+       synchronizer. Every snapshot is then taken two to five ``core_clk``
+       cycles after an ``apb_clk`` edge, at least 5.3 ns before the next.
+       The crossing's reason in every top configuration says what its logic
+       guarantees.
+     - ``tb_config_sync`` on revision 4 (``make eco3-units``), the same
+       bench failing on revision 3 (``make eco3-crossing-before``), sign-off
+       of ``ivs_engine_eco3``
+   * - E19
+     - A configuration write launches a transfer at the APB edge at which
+       the first flop takes the snapshot request, and a core reset of one
+       cycle follows. The core sees the transfer's request rise after its
+       reset and captures the configuration before the APB side loads the
+       old request, so the snapshot changes before that load.
+     - minor
+     - None in the logic. The change still comes three to five
+       ``core_clk`` cycles after an APB edge, and the load finds the cleared
+       counters whole, at least 6.2 ns after they changed in the bench.
+       The interface and the crossing's reason state the guarantee as a
+       whole load, not as the order of the two events.
+     - ``tb_config_sync``, 23,760 runs with a write from two APB edges
+       before to six after the request
+   * - E20
+     - After a core reset shorter than about 3 APB cycles, the APB side
+       loads the snapshot from before the reset after the reset ends and
+       holds it for 24 cycles. The first new snapshot then comes 28 or 29
+       APB cycles after the reset ends, against the 27 that the interface
+       gave.
+     - minor
+     - The interface gives the first load as at most 27 APB cycles after
+       the later of the reset's end and the load of the old snapshot (at
+       most 30 after the reset asserts).
+     - ``tb_config_sync`` core resume check (1 to 27 cycles seen)
+   * - E21
+     - ID bit 1 of revision 4 changes the read of ``prdata[1]``, which
+       revision 2's ECO built with wiring on M5. The flop's D net and both
+       inputs of the NAND2 that drives it reach M5, so a cut at either
+       would route M5 again and change a frozen mask.
+     - minor
+     - The patch search looks up to three cells behind D, through nets of
+       one load, for a pin on wiring up to M4 whose change gives the new D,
+       and proves each choice on its cone. ``prdata[1]`` is cut at an input
+       of the OA211 two cells behind D.
+     - the patch's own proofs and the equivalence of the patched netlist
+       with the revision-4 RTL (``make eco3-patch``), ``make
+       eco3-check-masks``, sign-off's frozen check of ``ivs_engine_eco3``

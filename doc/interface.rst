@@ -6,10 +6,11 @@ This note gives what is seen at the ports and registers of ``ivs_engine`` and
 arithmetic section of the specification (:doc:`specification`), and nowhere
 else.
 
-The note describes revision 3. Revision 2 added the ITER_LIMIT register to
-release 1.1, and revision 3 retires a quote whose market price is zero with
-status RANGE. Where revision 1 (release 1.1) or revision 2 behaves
-differently, the text says so. With ITER_LIMIT at its reset value of 12, every
+The note describes revision 4. Revision 2 added the ITER_LIMIT register to
+release 1.1, revision 3 retires a quote whose market price is zero with
+status RANGE, and revision 4 takes the first counter snapshot after a core
+reset only once the configuration has arrived. Where revision 1 (release
+1.1), 2 or 3 behaves differently, the text says so. With ITER_LIMIT at its reset value of 12, every
 result, cycle count and counter of revision 2 equals revision 1's. For quotes
 whose market price is not zero, every result, cycle count and counter of
 revision 3 equals revision 2's, at every ITER_LIMIT.
@@ -259,9 +260,9 @@ the reset asserts.
    * - 0x000
      - ID
      - RO
-     - 0x49565303
+     - 0x49565304
      - block identifier and revision (0x49565301 in revision 1, 0x49565302
-       in revision 2)
+       in revision 2, 0x49565303 in revision 3)
    * - 0x004
      - SIGMA_LO
      - RW
@@ -407,19 +408,37 @@ which is 27 while four ``core_clk`` periods fit in one ``apb_clk`` period.
 The specified clocks (3.7 ns against 10 ns) meet this at any phase between
 them, so the interval does not depend on the ratio.
 
+Every load is one whole snapshot. The core takes each snapshot two to five
+``core_clk`` cycles after an ``apb_clk`` edge: at the edge at which it sees
+the acknowledge low, and after a core reset not before it has captured the
+configuration, both through a two-flop synchronizer. At the specified clocks
+a snapshot is therefore still for at least 5.3 ns before every ``apb_clk``
+edge, also when the APB side loads it on a request that a core reset has
+cleared.
+
 Around a reset the interval is not kept:
 
 - No snapshot is taken while the core is in reset, and the counter registers
   keep their last snapshot. A snapshot taken in the cycles before the reset
   asserts can still be loaded up to 3 APB cycles after it.
-- The first snapshot taken after the core leaves reset carries the cleared
-  counters. It is loaded at most 27 APB cycles after the core leaves reset,
-  which is at most 28 APB cycles after ``core_rst_n`` rises, and the
-  27-cycle interval applies from that load on.
+- The first snapshot after the core leaves reset is taken once the
+  configuration has arrived, and it carries the cleared counters. It is
+  loaded at most 27 APB cycles after the later of two events: the core
+  leaving reset, and the load of a snapshot from before the reset. The
+  27-cycle interval applies from that load on. After a reset that lasts 3 APB
+  cycles or more, the first load comes at most 28 APB cycles after
+  ``core_rst_n`` rises. After a shorter one it can come up to 30 APB cycles
+  after the synchronized reset asserts.
 - An APB reset clears the counter registers until the next snapshot arrives,
   within 3 APB cycles after the APB domain leaves reset. The interval from
   the last load before an APB reset to the first after it can be shorter
   than 27.
+
+In revisions 1 to 3 the first snapshot after a core reset is taken as soon as
+the acknowledge is low. A core reset of 10 to 21 ``core_clk`` cycles that
+begins after the APB synchronizer has taken a request can then change the
+snapshot less than one ``core_clk`` period before the load of that request.
+The counter registers can then hold a mix of two snapshots for one interval.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ set-up. It sends each trial's constants to a slice and takes the root value
 back. The ports, the quote and result words, the registers and the reset
 behaviour are given in :doc:`interface`.
 
-This is revision 3. Revision 2 added one APB register, ITER_LIMIT, through
+This is revision 4. Revision 2 added one APB register, ITER_LIMIT, through
 which software can lower the number of pricings after which a quote that has
 not converged retires. It was built as an ECO on the routed top of release
 1.1 (revision 1), so the slices, ports, pins, clocks, memories, outline and
@@ -26,9 +26,13 @@ floorplan below are those of release 1.1. Revision 3 retires a quote whose
 market price is zero with status RANGE and reads 0x49565303 from ID. It is a
 metal-only change: spare cells are first placed into revision 2's routed top
 (the spare base, still revision 2 in function), and revision 3 is then made
-from those spares by changing only wires and vias on M1 to M4. The RTL of each
-revision is kept as a change against the one before, and release 1.1,
-revision 2 and the spare base stay buildable and signed off beside revision 3.
+from those spares by changing only wires and vias on M1 to M4. Revision 4
+takes the first counter snapshot after a core reset only once the
+configuration has arrived, so that every load of the counter registers is a
+whole snapshot, and reads 0x49565304 from ID. It is made the same way from
+spares that revision 3 left free. The RTL of each revision is kept as a
+change against the one before, and release 1.1, revision 2, the spare base
+and revision 3 stay buildable and signed off beside revision 4.
 
 The engine is built in ASAP7 for 1.067 GHz (937 ps) at SS, 0.63 V, 100 C,
 with 5% OCV and 28 ps of setup and 8 ps of hold uncertainty.
@@ -410,7 +414,14 @@ SIGMA_HI, TOLERANCE and the four bits of ITER_LIMIT, 100 bits in all)
 crosses to ``core_clk`` with a four-phase request and acknowledge through
 two-flop synchronizers, held stable while the request is high. A refused
 write of ITER_LIMIT neither loads the register nor starts a transfer. The
-counter snapshot crosses back the same way, continuously. The core's flag
+counter snapshot crosses back the same way, continuously. A core reset clears
+the snapshot request without its acknowledge, while the APB side may still
+load a request from before the reset out of its synchronizer. In revision 4
+the core therefore takes its first snapshot after a core reset only once it
+has captured the configuration, whose request also comes through a two-flop
+synchronizer. Every snapshot is then taken two to five ``core_clk`` cycles
+after an ``apb_clk`` edge, at least 5.3 ns before the next one at the
+specified clocks, so each load finds it still. The core's flag
 that it holds the configuration (STATUS bit 1) crosses through a two-flop
 synchronizer of its own, so it falls up to 2 APB cycles after the core's
 reset asserts. The lag is left as it is, since ``quote_ready`` is low
@@ -783,6 +794,10 @@ patch output, while the gates that the patch bypasses stay in place. Only the
 nets whose pins changed are routed, by the same held-wire method, with M4 as
 their top layer, so that M5 and above keep every wire and via.
 
+Revision 3 took 15 spares and revision 4 another 10: four from the cluster
+beside the configuration synchronizer and six from the three clusters beside
+the APB registers. 1,095 spare gates and the 80 flops remain free.
+
 Clocks
 ~~~~~~
 
@@ -899,8 +914,8 @@ The table is release 1.1's. Revision 2 adds twelve registers at the top
 (four ``core_clk`` and eight ``apb_clk``), 18,682 in all. The ECO takes only
 the cones of the changed registers from the synthesis of the patched RTL, so
 the table is not redone for it. The spare base adds 1,280 spare cells and
-ties at the top, 80 of them plain flops on no chain, and revision 3 adds no
-cell and no register.
+ties at the top, 80 of them plain flops on no chain, and revisions 3 and 4
+add no cell and no register.
 
 The slice came out smaller than planned, because its lanes share one 32x32
 multiplier between the spot step and the terminal chains and its control is
