@@ -44,6 +44,21 @@ ivs_engine_eco2,setup_slack_ns,0.01635
 ivs_engine_eco2,synth_cells,84788
 ivs_engine_eco2,timed_endpoints,77918
 ivs_engine_eco2,wire_length_um,770252
+ivs_engine_eco3,bench_feedback_cycles,45
+ivs_engine_eco3,bench_pricing_cycles,2149
+ivs_engine_eco3,cell_area_um2,15898.9
+ivs_engine_eco3,core_area_um2,105078
+ivs_engine_eco3,die_area_um2,108072
+ivs_engine_eco3,excepted_endpoints,1076
+ivs_engine_eco3,exceptions,10
+ivs_engine_eco3,hold_slack_ns,0.006817
+ivs_engine_eco3,max_delays_ns,0.937
+ivs_engine_eco3,period_ns,0.937
+ivs_engine_eco3,power_mw,362.68
+ivs_engine_eco3,setup_slack_ns,0.016349
+ivs_engine_eco3,synth_cells,85885
+ivs_engine_eco3,timed_endpoints,77918
+ivs_engine_eco3,wire_length_um,770329
 ivs_engine_spares,bench_feedback_cycles,45
 ivs_engine_spares,bench_pricing_cycles,2181
 ivs_engine_spares,cell_area_um2,15898.9
