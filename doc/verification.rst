@@ -906,6 +906,33 @@ release 1.1's unit benches on the revision-4 RTL, all passed with revision
 ``eco/snapshot_reset/fourstate.patch``) passed with 2,564 core and 239 APB
 edges judged and no error.
 
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run of ``ivs_engine_eco3`` on the inputs of commit
+7919cb9 ran the revision-4 bench on the RTL (16 items) and on the
+synthesized and final netlists (gate simulation, 24 items), and all passed.
+Coverage was 99.66 % of lines and 97.80 % of branches, as on revision 3.
+``mutants_percent`` was 90 (27 of 30 caught, 2 proved equivalent) and
+``control_mutants_percent`` 75 (15 of 20, 1 proved equivalent, 2 set aside).
+The survivors are ``ivs_config_sync.sv:92``, ``ivs_divider_seq.sv:24`` and
+``ivs_fixed.sv:17`` among the general ones, and ``ivs_divider_bank.sv:80``,
+``ivs_constants.sv:108``, ``ivs_ingress.sv:66``, ``ivs_spine.sv:124`` and
+``ivs_egress.sv:196`` in control logic, each given under Mutants above.
+``ivs_constants.sv:108`` was not in revision 3's draw. The draw did not take
+the ``configured_q`` term of the snapshot select or ID bits 1 and 2. The
+crossing bench, which is not part of the command's bench, is the test of the
+snapshot change, and ``make eco3-crossing-before`` stands for a mutant that
+drops it.
+
+The workload's ``bench_pricing_cycles`` read 2149, against 2181 on revision
+3, on the same slices. The bench takes the figure from the counter snapshots
+at the ends of its steady window, and revision 4's snapshots come at other
+instants after the bench's resets, so its window spanned 118 pricings in
+63,393 cycles where revision 3's spanned 120 in 65,411. The figure carries
+that sampling error of about 1.5%. The slice bench's ``sustained`` run
+measures 2,181.
+
 What was not run
 ----------------
 
