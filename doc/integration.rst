@@ -500,7 +500,30 @@ timing and hold-cell count on the same layouts. The views of the spare base, rev
 slacks of each within 0.001 ps of sign-off in the same build.
 
 Revision 2's ID and results are those of the spare base, which reads
-0x49565302. A parent that has to tell revision 3 from revision 2 reads ID.
+0x49565302. A parent that has to tell the revisions apart reads ID.
+
+Revision 4
+----------
+
+Revision 4 is revision 3 with the first counter snapshot after a core reset
+taken only once the configuration has arrived, made from 10 spares of the
+spare base by a change of M2 to M4 and V1 to V3 alone. It reads ID
+0x49565304. Every load of the counter registers is then one whole snapshot
+(:doc:`interface`, Counter snapshot). A parent sees a difference only after
+a short core reset, when the counter registers may show the snapshot from
+before the reset for one more interval before the cleared counters, and
+the first new snapshot is loaded at most 27 APB cycles after the later of
+the reset's end and that load. Everything else at the ports is revision
+3's.
+
+``make handoff`` writes its views under ``build/handoff/ivs_engine_eco3``,
+with the cell still named ``ivs_engine``. In the work-tree build of commit
+7919cb9 its sign-off gave setup +16.349 ps at SS and hold +6.817 ps at FF,
+362.68 mW at TT with the slices (estimate), 15,899 um2 of standard cells,
+a static drop of 1.755% (estimate), flat timing of +17.2 ps (functional
+setup, SS) and +5.5 ps (hold, FF), and 5,157 hold-repair cells.
+Its views read back all 12 slacks within 0.001 ps of sign-off in the same
+build.
 
 Regenerating the figures
 ------------------------

@@ -417,6 +417,26 @@ this file.
      - 0, deck clean (default draw)
      - 7,430 and 15,722 (sign-off's cell area)
      - 2c57ed7, SIGNOFF PASS at both levels, see 2026-12-23-handoff-reference-pins
+   * - revision 4 as a metal-only ECO on revision 3, ``make eco3-patch eco3-layout``
+     - ivs_engine_eco3
+     - final (ECO)
+     - +19.5 (own extraction, SS)
+     - 0
+     - +2.8 (own extraction, FF)
+     -
+     - 0 (whole joined design)
+     - no cell added, removed, resized or moved; 10 spares used, 22 nets routed, M2 to M4 and V1 to V3 changed
+     - 62dab71, see 2026-12-24-eco3-snapshot-reset
+   * - sign-off of the slice and of revision 4 with ``--record``, work tree
+     - lattice_slice, ivs_engine_eco3
+     - sign-off
+     - slice +26.9, revision 4 +16.3 (sign-off, SS); flat +17.2
+     - 0
+     - slice +9.7, revision 4 +6.8 (FF); flat +5.5
+     -
+     - 0, deck clean (default draw)
+     - 7,430 and 15,899 (sign-off's cell area); 362.68 mW
+     - 7919cb9, SIGNOFF PASS at both, rows of signoff.csv, see 2026-12-24-eco3-snapshot-reset
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see

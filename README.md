@@ -16,12 +16,17 @@ show release 1.1, whose placement revisions 2 and 3 keep.
 
 ## Targets and results
 
-Revision 3 retires a quote whose market price is zero with status RANGE and
-reads ID 0x49565303. It is made as a metal-only change on the spare base,
-which is revision 2's routed top with 80 clusters of spare cells. The slices
-are release 1.1's. Every sign-off and project-check figure below comes from
-the release run of 1.3 at
-commit 6eb024f (`runs/2026-12-23-release-1.3.rst`): sign-off of the five
+Revision 4 takes the first counter snapshot after a core reset only once the
+configuration has arrived, so that every load of the counter registers is a
+whole snapshot, and reads ID 0x49565304. It is made as a metal-only change on
+revision 3, which retires a quote whose market price is zero with status
+RANGE and was itself made from spare cells of the spare base (revision 2's
+routed top with 80 clusters of spares). The slices are release 1.1's. The
+figures of revision 4 come from its whole sign-off and project checks in the
+work-tree build of commit 7919cb9
+(`runs/2026-12-24-eco3-snapshot-reset.rst`). Every other figure comes from
+the release run of 1.3 at commit 6eb024f
+(`runs/2026-12-23-release-1.3.rst`): sign-off of the other five
 configurations, the project's checks on every top, and the hand-off
 read-back, all in one clean build. "SS" is 0.63 V, 100 C with 5% OCV and
 the specification's uncertainties. The SRAM macros have only a typical timing view, so the memory
@@ -31,14 +36,15 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0) | slice bench `sustained`, revision 3's `workload`, model |
+| 127-step pricing per slice, sustained | at most 2,200 cycles | 2,181 (model 2,181.0); 2,149 in revision 4's `workload`, whose counter window moved | slice bench `sustained`, revision 3's and 4's `workload`, model |
 | root to next trial constants | at most 64 cycles | 45 (workload), 48 (eight roots together) | revision 3's `workload`, `eight` |
 | core_clk, slice | 937 ps | setup +26.9 ps (SS), hold +9.7 ps (FF) | slice sign-off |
 | core_clk, spare base | 937 ps, and within 1 ps of revision 2's +18.182 and +7.071 ps | setup +18.156 ps (SS), hold +7.054 ps (FF) | sign-off of `ivs_engine_spares` |
 | core_clk, revision 3 | 937 ps, and within 3 ps of the spare base | setup +16.350 ps (SS), hold +7.079 ps (FF); shift setup +591.3 ps | sign-off of `ivs_engine_eco2` |
-| core_clk flat across both levels, spare base and revision 3 | 937 ps | func setup +17.2 ps (SS) on both, hold +5.2 and +5.1 ps (FF); shift setup +556.5 ps | `make spares-flat-timing eco2-flat-timing` |
-| static IR drop in a slice / top grid (estimate) | at most 1.0% / 2.0% | 0.52% / 1.755% on the worse rail | slice sign-off, `ivs_engine_spares` and `ivs_engine_eco2` sign-off |
-| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top | 82.6 mW per slice, 362.68 mW top with the slices (spare base and revision 3) | sign-off power and goals |
+| core_clk, revision 4 | 937 ps, and within 3 ps of revision 3 | setup +16.349 ps (SS), hold +6.817 ps (FF) | sign-off of `ivs_engine_eco3` |
+| core_clk flat across both levels, spare base and revisions 3 and 4 | 937 ps | func setup +17.2 ps (SS) on all three, hold +5.2, +5.1 and +5.5 ps (FF); shift setup +556.5 ps | `make spares-flat-timing eco2-flat-timing eco3-flat-timing` |
+| static IR drop in a slice / top grid (estimate) | at most 1.0% / 2.0% | 0.52% / 1.755% on the worse rail | slice sign-off, sign-off of `ivs_engine_spares`, `ivs_engine_eco2` and `ivs_engine_eco3` |
+| power at TT (estimate) | at most 83.0 mW per slice and 364.0 mW top | 82.6 mW per slice, 362.68 mW top with the slices (spare base, revisions 3 and 4) | sign-off power and goals |
 | cell area | at most 7,600 and 16,740 um2 | 7,430 um2 slice, 15,899 um2 top with spares | sign-off placement and goals |
 | spare base: cells moved, removed, resized | 0 | 0, 0, 0 | `ivs_engine_spares` frozen and goals |
 | spare base: cells added, nets rerouted | at most 1,280 and 80 | 1,280 (80 clusters of 15 spares and a tie), 80 (the tie nets) | `ivs_engine_spares` frozen and goals |
@@ -47,22 +53,37 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | revision 3: nets rerouted | at most 100 | 60 | `ivs_engine_eco2` frozen and goals |
 | revision 3: base layers, M5 to M9 and V4 to V9 | kept | kept (18 of 18 frozen items) | `ivs_engine_eco2` frozen |
 | revision 3: masks that differ from the spare base | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | `make eco2-check-masks` |
-| equivalence of the final netlists | proved | revision 3 against its synthesis and RTL, the spare base against revision 2's | sign-off equiv and rtl, `make eco2-equiv spares-equiv` |
-| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice, 5,157 top | `make eco2-hold-count` |
-| SLVT share | at most 25% of cells per level | 7.5% slice, 11.0% top (spare base and revision 3) | `make spares-check-vt eco2-check-vt` |
+| revision 4: cells added, removed, resized, moved | 0 | 0, 0, 0, 0 (10 spares used, 1,095 gates left) | `ivs_engine_eco3` frozen and goals |
+| revision 4: nets rerouted | at most 50 | 22 | `ivs_engine_eco3` frozen and goals |
+| revision 4: ports, pins, outline, placement, clock tree, M5 to M9 and V4 to V9 | kept | kept (18 of 18 frozen items, against revision 3) | `ivs_engine_eco3` frozen |
+| revision 4: masks that differ from revision 3 | M1 to M4 and V1 to V3 only | M2, M3, M4, V1, V2, V3 | `make eco3-check-masks` |
+| revision 4: every load of the counter registers is a whole snapshot | no change within 937 ps before a load, at every reset length and phase | smallest change-to-load 6,253 ps over 53,164 loads; revision 3's crossing fails (878 loads, 0 to 936 ps) | `make eco3-units eco3-crossing-before` |
+| equivalence of the final netlists | proved | revisions 3 and 4 against their synthesis and RTL, the spare base against revision 2's | sign-off equiv and rtl, `make eco2-equiv eco3-equiv spares-equiv` |
+| hold-repair cells | at most half of 1.0's 3,062 and 16,404 | 1,323 slice, 5,157 top (revisions 3 and 4) | `make eco2-hold-count eco3-hold-count` |
+| SLVT share | at most 25% of cells per level | 7.5% slice, 11.0% top (spare base, revisions 3 and 4) | `make spares-check-vt eco2-check-vt eco3-check-vt` |
 | utilization, slice and top region | 63% | 62.7% and 63.2% at placement (1.1's, kept); 64.0% with spares | `make eco2-check-floorplan` |
 | plain channels between slices | at most 12 um | 11.96 um | `make eco2-check-floorplan` |
 | outline | about 2:1, die area at most 17,710 and 108,100 um2 | slice 88.5 x 200.1 um (17,707 um2), top 464.9 x 232.5 um (108,072 um2) | sign-off goals |
-| withdrawn 256x64 shape | zero instances | 0 at both levels | `make eco2-check-withdrawn` |
-| south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins` |
+| withdrawn 256x64 shape | zero instances | 0 at both levels | `make eco2-check-withdrawn eco3-check-withdrawn` |
+| south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins eco3-check-south-pins` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 in the model study's 24 cases (T 1 year, r 0.05, S/K 0.8 to 1.2, 31 to 511 steps); calls with spots past 256 K and deep in-the-money lattices of many steps lie further below (specification, Accuracy) | `make model-test` |
-| router DRC | none | 0 in both stages; sign-off's routing check passed on both | `make spares-check-drc eco2-check-drc` (CI), sign-off routing |
-| hand-off views read back | sign-off's slack within 1 ps | spare base and revision 3 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps, and within 0.001 ps since commit 0e749b3 (run of 2c57ed7) | `make handoff-readback` |
-| scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 | `make eco2-scan-shift`, `make eco2-check-floorplan` |
-| coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (revision-3 RTL) | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 100% slice, 90% and 80% top (revision-3 RTL) | sign-off mutants |
+| router DRC | none | 0 in all three stages; sign-off's routing check passed on each | `make spares-check-drc eco2-check-drc eco3-check-drc` (CI), sign-off routing |
+| hand-off views read back | sign-off's slack within 1 ps | spare base and revisions 3 and 4 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps, and within 0.001 ps since commit 0e749b3 (run of 2c57ed7) | `make handoff-readback` |
+| scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 (revisions 3 and 4) | `make eco2-scan-shift eco3-scan-shift`, `make eco2-check-floorplan eco3-check-floorplan` |
+| coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (revision-3 and revision-4 RTL) | sign-off coverage |
+| mutants caught | 85% and 70% | 97% and 100% slice, 90% and 80% top (revision-3 RTL), 90% and 75% (revision-4 RTL) | sign-off mutants |
 
 ## Status
+
+Revision 4 (`ivs_engine_eco3`) is signed off in the work-tree build of
+commit 7919cb9: the whole sign-off of the slice and of revision 4 gave
+SIGNOFF PASS, and `make eco3-project-checks eco3-check-masks eco3-bench
+eco3-units eco3-crossing-before eco3-fourstate` passed
+(`runs/2026-12-24-eco3-snapshot-reset.rst`). `make
+ivs_engine_eco3-handoff ivs_engine_eco3-handoff-readback` in the same build
+read back its 12 slacks within 0.001 ps of sign-off. It is not a
+release: `make signoff` as a whole, with the other configurations beside
+it, was not run for it.
 
 Release 1.3 is commit 6eb024f. From a clean clone of it with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
@@ -70,26 +91,17 @@ folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
 2), `ivs_engine_spares` (the spare base) and `ivs_engine_eco2` (revision 3),
 and every project check passed on each top, the mask check among them.
 `make handoff handoff-readback` in the same build read back every
-configuration's slacks within 1 ps of its sign-off (both new tops and
-revision 2 within 0.001 ps). `signoff lock` passes with 93 locked files and
-`signoff/pending` is empty. CI (`.ci/run`, with an empty HOME) passed its 34
-parts in 1,517 s on commit 6eb024f.
-
-Since the release, two things changed outside the layouts
-(`runs/2026-12-23-handoff-reference-pins.rst`). The hand-off SDCs of the
-slice and of release 1.1's top now name sign-off's port-delay reference
-registers, as the revision tops' already did, which removed the 0.994 ps by
-which the top's TT setup read back better than sign-off. On commit 2c57ed7,
-from a clean checkout, both levels gave SIGNOFF PASS with the release
-figures and their 24 hand-off slacks read back within 0.001 ps. The spare
-base and revision 3 now have a clock tree report (`make spares-clock-report
-eco2-clock-report`), with revision 2's arrivals and skew to 0.1 ps. The CI
-run of commit 7dc96f0 ran out of disk space on this machine and failed; a
-rehearsal of the same commit from a clean clone with an empty HOME passed
-its 34 parts in 1,590 s once old release build folders were removed, with
-12.3 GB of build folder at its largest. The same rehearsal of commit
-a26ad5b, which adds the two clock tree reports to CI's layout checks, passed
-in 1,703 s.
+configuration's slacks within 1 ps of its sign-off. Since that release the
+hand-off SDCs of the slice and of release 1.1's top name sign-off's
+port-delay reference registers, as the revision tops' already did, which
+removed a 0.994 ps difference at the top's TT setup
+(`runs/2026-12-23-handoff-reference-pins.rst`), and the spare base and the
+revisions have a clock tree report (`make spares-clock-report
+eco2-clock-report eco3-clock-report`). The documents were corrected where
+they said more or other than the design does: the accuracy claim, STATUS,
+the result port, `quote_ready`, FEEDBACK_MAX, the counters and the window of
+a limit write. `signoff lock` passes with 94 locked files and
+`signoff/pending` is empty.
 
 Open:
 
@@ -97,13 +109,14 @@ Open:
   slice base.
 - Sign-off's DRC checks a fifth of the windows in each run. The spare base
   and revision 3 had the default draw in the release run and one more draw
-  each on the same GDS, both clean. The windows outside them were not
-  checked.
+  each on the same GDS, both clean, and revision 4 the default draw. The
+  windows outside them were not checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
   and typical-only views, as said above.
-- Seven top mutants survive on the revision-2 and revision-3 RTL
-  (`doc/verification.rst`). The draws did not take the new `market != '0`
-  term or ID bit 0.
+- Seven top mutants survive on the revision-2 and revision-3 RTL, and eight
+  on the revision-4 RTL, whose draw took `ivs_constants.sv:108`, a survivor
+  of earlier draws (`doc/verification.rst`). The draws did not take the new
+  `market != '0` term or ID bit 0.
 - The port delays refer to the register whose clock arrival lies nearest the
   mean, and small changes of clock wiring can move that choice by a
   picosecond or two (`runs/2026-12-23-spare-base.rst`). The worst setup
@@ -114,7 +127,21 @@ Open:
   patch does not touch, by coupling to three market nets that were routed
   again beside it (`runs/2026-12-23-eco2-metal-only.rst`). It keeps +21.5 ps.
 - A limit or tolerance write may meet a quote's test in a window in which
-  either value is allowed (`doc/interface.rst`, Requests that meet).
+  either value is allowed (`doc/interface.rst`, Requests that meet). At the
+  specified clocks the rule for a write that ends before a root reaches the
+  top holds with up to four roots admitted ahead of it. With five or more it
+  can fail, which was found from the RTL and not seen in a simulation.
+- Revision 4's counter loads are whole because every snapshot comes two to
+  five core cycles after an APB edge, which needs an APB period of more than
+  six core periods. After a configuration write just before a one-cycle core
+  reset, the APB side can load a request from before the reset after the
+  snapshot has changed, and it then finds the cleared counters whole
+  (`doc/design_review.rst`, E19).
+- The top bench's sustained figure depends on where its counter window
+  falls: 2,181 for revision 3 and 2,149 for revision 4, whose snapshots come
+  at other instants, on the same slices. The slice bench and the model give
+  2,181.
+- The mutant draws of revision 4 did not take its new logic.
 
 ## Release 1.3 (spare base and revision 3)
 
@@ -163,7 +190,7 @@ bcf2b41 by a script of the ECO), and mutants in the new logic of revision 3.
 | `tb/`, `tests/` | testbenches, unit benches, model tests, generated vectors (`tests/cases/`) |
 | `constraints/` | SDC of both levels, functional and shift modes |
 | `flow/` | layout scripts per level: floorplan, grid, placement, clock, routing |
-| `eco/` | revision 2 (`iteration_limit`) and revision 3 (`zero_price`): RTL and test patches, the cone search, the spare stage and the ECO scripts |
+| `eco/` | revision 2 (`iteration_limit`), revision 3 (`zero_price`) and revision 4 (`snapshot_reset`): RTL and test patches, the cone search, the spare stage and the ECO scripts |
 | `scripts/` | kit set-up and the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -179,17 +206,18 @@ The test command, which CI runs, is:
 
     make test
 
-It runs 34 parts side by side, each in a make of its own with its log in
+It runs 41 parts side by side, each in a make of its own with its log in
 `build/ci/`: the model tests, the benches, unit benches and four-state
-simulation of release 1.1 and of revisions 2 and 3, the sign-off function
-checks of four configurations (the spare base shares revision 2's design and
+simulation of release 1.1 and of revisions 2, 3 and 4 (with the crossing
+bench on revision 4 and on revision 3's crossing), the sign-off function
+checks of five configurations (the spare base shares revision 2's design and
 bench), the layout flow of both levels at full size through the final
-stage, the revision-2 ECO, the spare stage and the metal-only ECO, sign-off's
-early check of each level, the equivalence proofs, the layout checks and the
-mask check. A summary at the end fails the run if any part failed. `make
-signoff` rebuilds everything from a clean checkout, runs the whole sign-off
-of the slice and of the four tops (release 1.1, revision 2, the spare base,
-revision 3; `SIGNOFF_FLAGS=--release` for the release bars), and then the
-project's own checks on every top. `make handoff` builds the hand-off views
+stage, the revision-2 ECO, the spare stage and the two metal-only ECOs,
+sign-off's early check of each level, the equivalence proofs, the layout
+checks and the mask checks. A summary at the end fails the run if any part
+failed. `make signoff` rebuilds everything from a clean checkout, runs the
+whole sign-off of the slice and of the five tops (release 1.1, revision 2,
+the spare base, revisions 3 and 4; `SIGNOFF_FLAGS=--release` for the release
+bars), and then the project's own checks on every top. `make handoff` builds the hand-off views
 of every level and top, and `make handoff-readback` reads them back against
 sign-off. Stages are redone when an input's content changes, not its date.
