@@ -83,7 +83,9 @@ eco3-units eco3-crossing-before eco3-fourstate` passed
 ivs_engine_eco3-handoff ivs_engine_eco3-handoff-readback` in the same build
 read back its 12 slacks within 0.001 ps of sign-off. It is not a
 release: `make signoff` as a whole, with the other configurations beside
-it, was not run for it.
+it, was not run for it. A CI rehearsal of commit f496db0 (`.ci/run` from a
+clean clone with an empty HOME) passed its 41 parts in 1,821 s, and its
+revision-4 DEF is byte for byte the work-tree build's.
 
 Release 1.3 is commit 6eb024f. From a clean clone of it with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
