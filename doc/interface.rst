@@ -53,7 +53,9 @@ with the rest of the domain's state.
 
 With ``scan_mode`` high the synchronizers are bypassed and the pins act as the
 synchronous resets, and a low reset pin takes the handshake outputs of its
-domain low at once, between clock edges.
+domain low at once, between clock edges. ``apb_pready`` also rises with
+``apb_rst_n`` at once. ``quote_ready`` and ``result_valid`` rise only at a
+``core_clk`` edge.
 
 Quote ingress
 -------------
@@ -237,10 +239,10 @@ value, and a write takes effect.
 
 The configuration registers are SIGMA_LO, SIGMA_HI, TOLERANCE and
 ITER_LIMIT. At the specified clocks STATUS bit 0 clears 4 APB cycles after a
-taken write that finds no transfer in progress. It clears at most 9 APB cycles
-after the last taken write, 6 after the APB domain leaves reset and 10 after
-``core_rst_n`` rises, whichever is latest, so a bit that stays set longer
-means that the core is held in reset.
+taken write that finds no transfer in progress. It clears, and stays clear, at
+most 9 APB cycles after the last taken write, 6 after the APB domain leaves
+reset and 10 after ``core_rst_n`` rises, whichever is latest, so a bit that
+stays set longer means that the core is held in reset.
 
 STATUS bit 1 is set by the core and reaches the APB domain through a two-flop
 synchronizer. When the core's synchronized reset asserts, bit 1 falls within
@@ -282,11 +284,16 @@ the reset asserts.
      - STATUS
      - RO
      - 0x00000001
-     - bit 0: a configuration transfer is pending, after a taken write of a
-       configuration register, an APB reset or the core's request after a
-       core reset, until the core holds the registers' values; bit 1: the
-       core is out of reset and holds the current configuration, clear while
-       bit 0 is set; bits 31:2 read zero
+     - - bit 0: a configuration transfer is pending, after a taken write of
+         a configuration register, an APB reset or the core's request after
+         a core reset, until the core holds the registers' values. A
+         transfer that is still in progress when the core leaves reset, as
+         after a write taken while the core is in reset, is acknowledged
+         without being taken. Bit 0 then reads 0 for a few APB cycles after
+         the core leaves reset, until the core's request sets it again.
+       - bit 1: the core is out of reset and holds the current
+         configuration, clear while bit 0 is set
+       - bits 31:2 read zero
    * - 0x014
      - QUOTES_IN
      - RO
