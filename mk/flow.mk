@@ -178,14 +178,14 @@ early-top:
 	signoff run $(EARLY_CONFIGS)/$(TOP).toml --early $(BUILD)/$(TOP)/place.def --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Both levels and the three revision tops (revision 2, the spare base and
-# revision 3) to GDS, then the whole sign-off of the slice and of each top, one
-# after the other (the tops read the slice's run), then the project's own
-# checks on the final stage of each. Every check runs; the target fails if
+# Both levels and the four revision tops (revision 2, the spare base,
+# revisions 3 and 4) to GDS, then the whole sign-off of the slice and of each
+# top, one after the other (the tops read the slice's run), then the project's
+# own checks on the final stage of each. Every check runs; the target fails if
 # any did. SIGNOFF_FLAGS=--release applies the release bars.
 PROJECT_CHECKS ?= check-floorplan check-vt check-withdrawn check-south-pins hold-count fourstate scan-shift flat-timing equiv
 ECO_PROJECT_CHECKS ?= eco-checks eco-fourstate spares-project-checks eco2-project-checks eco2-fourstate eco2-check-masks \
-                      eco3-project-checks eco3-fourstate eco3-check-masks eco3-crossing-before
+                      eco3-project-checks eco3-fourstate eco3-check-masks eco3-units eco3-crossing-before
 SIGNOFF_TOPS ?= $(TOP) ivs_engine_eco1 ivs_engine_spares ivs_engine_eco2 ivs_engine_eco3
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
