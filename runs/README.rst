@@ -437,6 +437,16 @@ this file.
      - 0, deck clean (default draw)
      - 7,430 and 15,899 (sign-off's cell area); 362.68 mW
      - 7919cb9, SIGNOFF PASS at both, rows of signoff.csv, see 2026-12-24-eco3-snapshot-reset
+   * - release run of 1.4, clean checkout, ``make signoff SIGNOFF_FLAGS=--release``
+     - slice, 1.1 top, revision 2, spare base, revisions 3 and 4
+     - GDS and sign-off
+     - slice +26.9, 1.1 top +18.0, revision 2 +18.2, spare base +18.2, revision 3 +16.4, revision 4 +16.3 (sign-off, SS); flat +17.2 on every top
+     - 0
+     - slice +9.7, tops +6.2, +7.1, +7.1, +7.1 and +6.8 (FF); flat +5.7, +5.2, +5.2, +5.1 and +5.5
+     -
+     - 0, deck clean (default draw)
+     - 7,430, 15,722, 15,741, 15,899, 15,899 and 15,899 (sign-off's cell area)
+     - bf31a17, SIGNOFF PASS for all six, hand-off read-back 72 of 72 within 0.001 ps, see 2026-12-24-release-1.4
 
 The CI run took 1,610 s from a clean build, early checks included (with the
 port entries that the sign-off configurations still lack, see
