@@ -86,9 +86,10 @@ mutants and 19 of 20 in control logic. Release 1.1's top caught 28 of 30
 and 15 of 20 (75%), with ``ivs_constants.sv:108`` in its draw. Revision 2
 caught 27 of 30 and 15 of 20, and also drew ``ivs_constants.sv:108``. The
 spare base and revisions 3 and 4 caught 27 of 30 and 16 of 20 (90% and
-80%, against bars of 85 and 70). Their survivors are the seven of revision
-2 in ``doc/verification.rst`` less ``ivs_constants.sv:108``, which was not
-drawn. In the work-tree run of revision 4 the draw had taken it (75%). The
+80%, against bars of 85 and 70). Their seven survivors are the eight of
+revision 2 in ``doc/verification.rst`` less ``ivs_constants.sv:108``, which
+was not drawn. In the work-tree run of revision 4 the draw had taken it
+(75%). The
 draws took neither the ``configured_q`` term of the snapshot select nor the
 new ID bits.
 

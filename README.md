@@ -22,13 +22,12 @@ whole snapshot, and reads ID 0x49565304. It is made as a metal-only change on
 revision 3, which retires a quote whose market price is zero with status
 RANGE and was itself made from spare cells of the spare base (revision 2's
 routed top with 80 clusters of spares). The slices are release 1.1's. The
-figures of revision 4 come from its whole sign-off and project checks in the
-work-tree build of commit 7919cb9
-(`runs/2026-12-24-eco3-snapshot-reset.rst`). Every other figure comes from
-the release run of 1.3 at commit 6eb024f
-(`runs/2026-12-23-release-1.3.rst`): sign-off of the other five
-configurations, the project's checks on every top, and the hand-off
-read-back, all in one clean build. "SS" is 0.63 V, 100 C with 5% OCV and
+figures come from the release run of 1.4 at commit bf31a17
+(`runs/2026-12-24-release-1.4.rst`): sign-off of all six configurations,
+the project's checks on every top, and the hand-off read-back, all in one
+clean build. The crossing figures of revision 4 come from its record
+(`runs/2026-12-24-eco3-snapshot-reset.rst`), and the same unit benches
+passed again in the release build. "SS" is 0.63 V, 100 C with 5% OCV and
 the specification's uncertainties. The SRAM macros have only a typical timing view, so the memory
 paths at SS and FF are timed on it with a 10% derate, and their slack is an
 estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
@@ -68,24 +67,26 @@ estimate. The SRAMs' power is the stated 1.5 mW per 128x64 and 3.0 mW per
 | south-edge pin order | the neighbour's order | 391 pins in order | `make eco2-check-south-pins eco3-check-south-pins` |
 | accuracy against a double-precision lattice | 1.0e-4 of the strike | within 6.4e-5 in the model study's 24 cases (T 1 year, r 0.05, S/K 0.8 to 1.2, 31 to 511 steps); calls with spots past 256 K and deep in-the-money lattices of many steps lie further below (specification, Accuracy) | `make model-test` |
 | router DRC | none | 0 in all three stages; sign-off's routing check passed on each | `make spares-check-drc eco2-check-drc eco3-check-drc` (CI), sign-off routing |
-| hand-off views read back | sign-off's slack within 1 ps | spare base and revisions 3 and 4 12 of 12 each within 0.001 ps; slice and 1.1 top 24 of 24 within 0.994 ps, and within 0.001 ps since commit 0e749b3 (run of 2c57ed7) | `make handoff-readback` |
+| hand-off views read back | sign-off's slack within 1 ps | 72 of 72 within 0.001 ps (slice, 1.1 top, revision 2, spare base, revisions 3 and 4) | `make handoff-readback` |
 | scan chains | 40, full scan, balanced within one flop | as revision 2; the 80 spare flops on no chain, clock pins tied low; 1,586 cycles flush all 40 (revisions 3 and 4) | `make eco2-scan-shift eco3-scan-shift`, `make eco2-check-floorplan eco3-check-floorplan` |
 | coverage of lines and branches | 90% | 100% and 100% slice, 99.7% and 97.8% top (revision-3 and revision-4 RTL) | sign-off coverage |
-| mutants caught | 85% and 70% | 97% and 100% slice, 90% and 80% top (revision-3 RTL), 90% and 75% (revision-4 RTL) | sign-off mutants |
+| mutants caught | 85% and 70% | 97% and 95% slice, 90% and 80% top (revision-3 and revision-4 RTL) | sign-off mutants |
 
 ## Status
 
-Revision 4 (`ivs_engine_eco3`) is signed off in the work-tree build of
-commit 7919cb9: the whole sign-off of the slice and of revision 4 gave
-SIGNOFF PASS, and `make eco3-project-checks eco3-check-masks eco3-bench
-eco3-units eco3-crossing-before eco3-fourstate` passed
-(`runs/2026-12-24-eco3-snapshot-reset.rst`). `make
-ivs_engine_eco3-handoff ivs_engine_eco3-handoff-readback` in the same build
-read back its 12 slacks within 0.001 ps of sign-off. It is not a
-release: `make signoff` as a whole, with the other configurations beside
-it, was not run for it. A CI rehearsal of commit f496db0 (`.ci/run` from a
-clean clone with an empty HOME) passed its 41 parts in 1,821 s, and its
-revision-4 DEF is byte for byte the work-tree build's.
+Release 1.4 is commit bf31a17. From a clean clone of it with an empty build
+folder and an empty HOME, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS for `lattice_slice`, `ivs_engine` (release 1.1),
+`ivs_engine_eco1` (revision 2), `ivs_engine_spares` (the spare base),
+`ivs_engine_eco2` (revision 3) and `ivs_engine_eco3` (revision 4), and every
+project check passed on each top, the mask checks among them. `make handoff
+handoff-readback` in the same build read back all 72 slacks within 0.001 ps
+of sign-off. `make eco3-units`, which that `make signoff` did not yet run,
+passed afterwards in the same build and is part of `make signoff` from
+commit 2a17f95 on (`runs/2026-12-24-release-1.4.rst`). A CI rehearsal of
+commit f496db0 (`.ci/run` from a clean clone with an empty HOME) passed its
+41 parts in 1,821 s. The commits after bf31a17 change only documents, run
+records and the list of checks that `make signoff` runs.
 
 Release 1.3 is commit 6eb024f. From a clean clone of it with an empty build
 folder, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
@@ -109,16 +110,17 @@ Open:
 
 - The slices carry no spares. A metal-only fix inside a slice needs a new
   slice base.
-- Sign-off's DRC checks a fifth of the windows in each run. The spare base
-  and revision 3 had the default draw in the release run and one more draw
-  each on the same GDS, both clean, and revision 4 the default draw. The
-  windows outside them were not checked.
+- Sign-off's DRC checks a fifth of the windows in each run. Every
+  configuration had the default draw in the release run of 1.4, and the
+  spare base and revision 3 one more draw each in release 1.3's build, all
+  clean. The windows outside them were not checked.
 - Power, IR drop and the memory paths' slack rest on the SRAMs' stated power
   and typical-only views, as said above.
-- Seven top mutants survive on the revision-2 and revision-3 RTL, and eight
-  on the revision-4 RTL, whose draw took `ivs_constants.sv:108`, a survivor
-  of earlier draws (`doc/verification.rst`). The draws did not take the new
-  `market != '0` term or ID bit 0.
+- In the release run of 1.4 seven top mutants survive on the revision-3 and
+  revision-4 RTL, and eight on the revision-2 RTL, whose draw took
+  `ivs_constants.sv:108`, a survivor of earlier draws, as revision 4's
+  work-tree run did (`doc/verification.rst`). The draws did not take the new `market != '0` term, the
+  snapshot select's `configured_q` term or the new ID bits.
 - The port delays refer to the register whose clock arrival lies nearest the
   mean, and small changes of clock wiring can move that choice by a
   picosecond or two (`runs/2026-12-23-spare-base.rst`). The worst setup
@@ -143,7 +145,6 @@ Open:
   falls: 2,181 for revision 3 and 2,149 for revision 4, whose snapshots come
   at other instants, on the same slices. The slice bench and the model give
   2,181.
-- The mutant draws of revision 4 did not take its new logic.
 
 ## Release 1.3 (spare base and revision 3)
 
