@@ -84,8 +84,8 @@ handoff-readback` in the same build read back all 72 slacks within 0.001 ps
 of sign-off. `make eco3-units`, which that `make signoff` did not yet run,
 passed afterwards in the same build and is part of `make signoff` from
 commit 2a17f95 on (`runs/2026-12-24-release-1.4.rst`). A CI rehearsal of
-commit f496db0 (`.ci/run` from a clean clone with an empty HOME) passed its
-41 parts in 1,821 s. The commits after bf31a17 change only documents, run
+commit 3b7c347 (`.ci/run` from a clean clone with an empty HOME) passed its
+41 parts in 1,731 s. The commits after bf31a17 change only documents, run
 records and the list of checks that `make signoff` runs.
 
 Release 1.3 is commit 6eb024f. From a clean clone of it with an empty build
